@@ -1,0 +1,169 @@
+Interface
+=========
+
+liskeard-vd has five port groups: the equalizer input, the PCS output, clocks
+and resets, an AXI4-Lite register port and the scan port. Decoding rules and
+stream control are in :doc:`specification`. Time is counted in rising
+core_clk edges, and every axi_clk edge is also a core_clk edge.
+
+Ports
+-----
+
+=============== ===== ====== ========== ==================================================
+port            dir   width  clock      function
+=============== ===== ====== ========== ==================================================
+core_clk        in    1                 core clock, 851 ps
+axi_clk         in    1                 register clock, 1702 ps, rising on alternate core edges
+core_rst_n      in    1      async      core reset, active low
+axi_rst_n       in    1      async      register reset, active low
+eq_valid        in    1      core_clk   eq_sample holds two symbols
+eq_sample       in    64     core_clk   pair p of symbol s in bits [8(2p+s)+7 : 8(2p+s)]
+pcs_valid       out   1      core_clk   pcs_symbol holds two decoded symbols
+pcs_symbol      out   22     core_clk   earlier symbol in [10:0], later in [21:11]
+s_axi_awvalid   in    1      axi_clk    write address valid
+s_axi_awready   out   1      axi_clk    write address ready
+s_axi_awaddr    in    12     axi_clk    write byte address
+s_axi_wvalid    in    1      axi_clk    write data valid
+s_axi_wready    out   1      axi_clk    write data ready
+s_axi_wdata     in    32     axi_clk    write data
+s_axi_bvalid    out   1      axi_clk    write response valid
+s_axi_bready    in    1      axi_clk    write response ready
+s_axi_bresp     out   2      axi_clk    write response
+s_axi_arvalid   in    1      axi_clk    read address valid
+s_axi_arready   out   1      axi_clk    read address ready
+s_axi_araddr    in    12     axi_clk    read byte address
+s_axi_rvalid    out   1      axi_clk    read data valid
+s_axi_rready    in    1      axi_clk    read data ready
+s_axi_rdata     out   32     axi_clk    read data
+s_axi_rresp     out   2      axi_clk    read response
+scan_en         in    1      static     scan shift enable, 0 in functional mode
+scan_in         in    8      core_clk   scan chain inputs, chain 7 on axi_clk
+scan_out        out   8      core_clk   scan chain outputs, chain 7 on axi_clk
+=============== ===== ====== ========== ==================================================
+
+The AXI4-Lite port has no WSTRB, AWPROT or ARPROT. Every write writes a whole
+register, so the interconnect must not issue partial writes to this block.
+
+Equalizer and PCS
+-----------------
+
+eq_valid is sampled at every core edge. While a stream is active, each
+sampled cycle with eq_valid high gives the next two steps. Gaps of any length
+are allowed, and the decoder never stalls the equalizer. pcs_valid is high in
+each cycle that carries two decoded symbols. Output blocks follow the rule in
+:doc:`specification`, so pcs_valid can be low between blocks, and a block
+whose convergence steps have not arrived waits for more input.
+
+AXI4-Lite behaviour
+-------------------
+
+The port serves one transfer at a time. A write is taken when AWVALID and
+WVALID are both high, which the port acknowledges with AWREADY and WREADY
+together for one cycle. The response follows on the B channel and the port
+takes no new transfer until BREADY has accepted it. A read is taken with
+ARREADY, and its data and response follow on the R channel. When a write and
+a read are both waiting in the same cycle, the write is served first, so a
+read of the same address returns the written value (or its effect, for
+commands). Address bits [1:0] are ignored.
+
+Responses are OKAY (0), SLVERR (2) for a core-domain register while the core
+reset is active, and DECERR (3) for an address that holds no register. A
+SLVERR or DECERR read returns zero, and such a write changes nothing.
+
+While the synchronized AXI reset is active, AWREADY, WREADY, ARREADY, BVALID
+and RVALID are low and no transfer is taken. A transfer in progress when the
+AXI reset is asserted is dropped. After axi_rst_n rises the first transfer is
+taken as soon as both sides' handshakes allow, and the registers hold their
+reset values.
+
+The core reset is active for the AXI port at each edge from T + 3, where
+core_rst_n falls before edge T, through T' + 2, where it rises before edge
+T'. A transfer whose address handshake completes at an edge in that interval
+and addresses a core-domain register gets SLVERR. A transfer that completes
+its address handshake at T' + 3 or later is served normally and reads the
+reset values.
+
+Register map
+------------
+
+All registers are 32 bits at word addresses. d is a decoder index from 0 to
+DECODERS - 1. Unused bits read 0 and ignore writes.
+
+======== ============== ====== ======= ======= =====================================================
+address  name           access domain  reset   fields
+======== ============== ====== ======= ======= =====================================================
+0x000    ID             RO     AXI     const   [3:0] DECODERS, [15:8] BLOCK_STEPS
+0x004    CONTROL        RW     AXI     0       [0] ENABLE
+0x008    CLOCK_GATE     RW     AXI     0       [d] gate decoder d's clock while it is idle
+0x00C    PARITY_STATUS  RW1C   core    0       [d] a parity error was read from decoder d
+0x010    PARITY_INJECT  RW     core    0       [d] write 1: invert bit 44 of decoder d's next
+                                               reverse-memory word; reads 1 until that word
+                                               is written
+0x100+   SYMBOL_COUNT   RC     core    0       symbols sent to the PCS from decoder d's blocks,
+0x10*d                                         modulo 2\ :sup:`32`; any write clears it
+0x104+   MARGIN         RC     core    0       [6:0] largest path-metric spread of decoder d
+0x10*d                                         since the last clear; any write clears it
+======== ============== ====== ======= ======= =====================================================
+
+Every other address, including the per-decoder addresses of decoders that
+do not exist, answers DECERR.
+
+Register rules
+~~~~~~~~~~~~~~
+
+- ENABLE starts and stops streams as in :doc:`specification`. Setting it
+  while it is set, or clearing it while it is clear, has no effect.
+- A write to CLOCK_GATE changes power only. Nothing seen at the ports or in
+  other registers depends on it.
+- SYMBOL_COUNT of decoder d counts four at each reverse-memory word that the
+  merge reads from decoder d, so once output has stopped the counts add up to
+  the symbols sent since the last clear, block n counting for decoder
+  n mod DECODERS.
+- MARGIN of decoder d holds the largest step spread (see
+  :doc:`specification`) over the steps that decoder d has taken since the last
+  clear. It never exceeds 64. After a clear and before the decoder's next
+  step it reads 0.
+- Core-domain writes (PARITY_STATUS, PARITY_INJECT, SYMBOL_COUNT, MARGIN)
+  reach the core as a command of exactly one core cycle, however long the
+  AXI write lasts.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+========================================== ============================================
+case                                       outcome
+========================================== ============================================
+write and read waiting in the same cycle   the write is served first
+clear of SYMBOL_COUNT and a count in the   the count wins: the counter reads 4
+same core cycle
+clear of MARGIN and a step in the same     the step wins: MARGIN reads that step's
+core cycle                                 spread
+clear of a PARITY_STATUS bit and a new     the new error wins: the bit stays set
+parity error in the same core cycle
+PARITY_INJECT while an injection is armed  one injection stays armed
+reverse-memory write in the cycle of the   the injection applies to the next write,
+PARITY_INJECT command                      not the one in that cycle
+read of a counter while it counts          either the value before or after that
+                                           count; the order is free
+========================================== ============================================
+
+Pin order
+---------
+
+The north edge carries the equalizer pins in the equalizer's order and then
+the PCS pins in the PCS's order, west to east. The west edge carries the
+clocks, the resets and the AXI4-Lite port in its northern 80%. The south edge
+carries the scan port. The east edge has no pins. The files in
+``flow/pins/`` give the order of each edge, one port bit a line, and the
+floorplan reads them.
+
+======== ======================================================================
+edge     order, west to east or north to south
+======== ======================================================================
+north    eq_valid, eq_sample[0] to eq_sample[63], pcs_valid, pcs_symbol[0] to
+         pcs_symbol[21]
+west     core_clk, core_rst_n, axi_clk, axi_rst_n, then the AXI4-Lite write
+         address, write data, write response, read address and read data
+         channels
+south    scan_en, then scan_in[i] and scan_out[i] for i from 0 to 7
+======== ======================================================================
