@@ -1,0 +1,23 @@
+module vd_ring_ram (
+  input  logic        clock,
+  input  logic        write,
+  input  logic [6:0]  write_address,
+  input  logic [63:0] write_data,
+  input  logic        read,
+  input  logic [6:0]  read_address,
+  output logic [63:0] read_data
+);
+
+  fakeregfile_128x64 regfile (
+    .rclk      (clock),
+    .wclk      (clock),
+    .ren_in    (read),
+    .wen_in    (write),
+    .raddr_in  (read_address),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data),
+    .wmask_in  ({64{1'b1}}),
+    .rdata_out (read_data)
+  );
+
+endmodule
