@@ -1,0 +1,108 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked concrete cases through it. A second review of the plan added two
+cases on the clock crossing. Each row gives the failing case, its severity,
+the fix or the reason for none, and the test or run that covers it.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With unhalved distances a noiseless all-D0 stream gives candidates
+       0, 96, 128 and 128 at step 5, and 128 reads as negative in an 8-bit
+       modulo compare.
+     - high
+     - Pair metrics are halved, which bounds the step spread at 32, the path
+       spread at 64 and compared sums at 96 (specification, Metric bound).
+     - Bench run ``test=spread``; RTL assertion on the spread in every step;
+       MARGIN register against the model.
+   * - R2
+     - A block index taken from a free-running pair count breaks at the
+       count's wrap, since no binary width is a multiple of the rotation.
+     - high
+     - Pair-in-block and block counters, each modulo its own length, in the
+       distributor and the merge.
+     - Bench run ``test=long``; RTL assertions on the counter ranges.
+   * - R3
+     - Below 24 block steps a window reaches a fifth block, but each block
+       is written to three decoders only.
+     - high
+     - BLOCK_STEPS is never below 24.
+     - ``make sizes`` runs the RTL against the model at 3 to 8 decoders.
+   * - R4
+     - At 3 decoders a ring filled as one circular stream is overwritten
+       before the block is re-sliced.
+     - high
+     - Each ring holds only its decoder's windows, and a window's first
+       words replace the previous window's convergence words.
+     - ``make sizes`` at 3 decoders; RTL assertion on every ring write;
+       live-word table in the specification.
+   * - R5
+     - A closed clock gate keeps the core reset, the enable flush and
+       register clears from an idle decoder.
+     - high
+     - The gate opens during reset, flush and register commands, and gate
+       bits reset to 0.
+     - Bench run ``test=gating``; four-state simulation after reset.
+   * - R6
+     - A 10 um revised strip moves every west pin 16 nm off its track.
+     - medium
+     - The strip height is a whole multiple of 0.192 um.
+     - ``scripts/compare_pins`` between the outlines, seen to fail on a
+       shifted pin.
+   * - R7
+     - D0 sent as (16, 16, 16, 16) with noise (0, 0, +17, +17) at a stream's
+       first step decodes as D2, since paths from other start states differ
+       in fewer than four pairs.
+     - medium
+     - The first L = 9 symbols of a stream are checked against the model
+       only (specification, Correcting radius).
+     - Bench run ``test=starts``; ``tests/cases/start_distance.py``.
+   * - R8
+     - A clock gate inferred by synthesis has its test enable tied off, so
+       its bank shifts only in random cycles.
+     - medium
+     - The scan step connects every gate's test enable to scan_en.
+     - Scan shift simulation through every chain; floorplan and scan check.
+   * - R9
+     - With 300 ps of core insertion and 80 ps on axi_clk, a read of a far
+       counter misses the 851 ps between the clocks.
+     - medium
+     - Read data is captured on core_clk beside the register block,
+       configuration is registered there, and the two trees are matched.
+     - ``scripts/clock_insertion`` at the slow and fast corners; sign-off
+       slack on the crossing paths.
+   * - R10
+     - Sized from synthesized area, the outline misses 60% and 66% once hold
+       buffers and growth are added.
+     - medium
+     - Utilization is measured on the routed layout and the outlines are
+       fixed from the first full pass.
+     - Floorplan check in CI; utilization script on the routed layout.
+   * - S1
+     - axi_clk reaches its pin 40 ps after core_clk; a read-data path left
+       at zero hold slack then fails by 32 ps.
+     - medium
+     - The integration notes limit the skew between the two clock pins to
+       20 ps, and the constraints add it to the uncertainty of every path
+       between the clocks.
+     - Sign-off slack on the crossing paths with the added uncertainty.
+   * - S2
+     - A one-cycle AXI command spans two core cycles, so a status clear can
+       erase a parity error that arrives in the second, and an injection
+       can arm twice.
+     - medium
+     - Every command reaches the core as a pulse of one core cycle, and a
+       new parity error wins over a clear in the same cycle.
+     - Bench run ``test=parity``; RTL assertion on the command width.
