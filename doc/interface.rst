@@ -87,7 +87,8 @@ Register map
 ------------
 
 All registers are 32 bits at word addresses. d is a decoder index from 0 to
-DECODERS - 1. Unused bits read 0 and ignore writes.
+DECODERS - 1. Unused bits read 0 and ignore writes. RO/WC registers are read
+only, a read leaves them unchanged, and a write of any value clears them.
 
 ======== ============== ====== ======= ======= =====================================================
 address  name           access domain  reset   fields
@@ -99,9 +100,9 @@ address  name           access domain  reset   fields
 0x010    PARITY_INJECT  RW     core    0       [d] write 1: invert bit 44 of decoder d's next
                                                reverse-memory word; reads 1 until that word
                                                is written
-0x100+   SYMBOL_COUNT   RC     core    0       symbols sent to the PCS from decoder d's blocks,
+0x100+   SYMBOL_COUNT   RO/WC  core    0       symbols sent to the PCS from decoder d's blocks,
 0x10*d                                         modulo 2\ :sup:`32`; any write clears it
-0x104+   MARGIN         RC     core    0       [6:0] largest path-metric spread of decoder d
+0x104+   MARGIN         RO/WC  core    0       [6:0] largest path-metric spread of decoder d
 0x10*d                                         since the last clear; any write clears it
 ======== ============== ====== ======= ======= =====================================================
 

@@ -200,8 +200,10 @@ Two cases follow.
 
 - With ``|n| <= 15`` on every sample, every decoded symbol equals the sent
   one, from step 0 of every stream.
-- A single noise burst of total ``|n|`` at most 61, with no other noise, is
-  corrected wherever every competing path differs in four or more pairs. Away
+- A single noise burst of total ``|n|`` at most 61, with no sample above
+  31 and no other noise, is corrected wherever every competing path differs
+  in four or more pairs. The cap on one sample comes from the point bits,
+  which the code does not protect: points of one subset lie 64 apart. Away
   from a stream start this is the free distance. From a stream start with
   equal path metrics, a path that starts in another state differs in fewer
   pairs up to step 8, and in four or more from there on. So L = 9: the first
@@ -217,8 +219,10 @@ Block n is complete when step nB + B + 23 has been accepted, and is then
 decoded and sent. Blocks leave in order, each in step order, two symbols per
 cycle with the earlier one in pcs_symbol[10:0]. The last block of a stream
 therefore leaves only when 24 more steps have arrived. Latency is not
-specified beyond this rule; a sustained stream produces two symbols per cycle
-once the first block has left.
+specified beyond this rule. In a sustained stream pcs_valid may be low
+between the first DECODERS blocks, since window 0 has no acquisition steps
+and finishes early, and it is high in every cycle from the first cycle of
+block DECODERS on.
 
 Stream control
 --------------
@@ -315,10 +319,14 @@ bits      content
 ========= =====================================================
 
 The re-slice writes the block's words last first, and the merge reads them
-first to last. A block needs B/4 words, 24 at 3 decoders. The re-slice of a
-decoder's next block waits until the merge has read the previous one, which
-in a sustained stream it has, since consecutive blocks of one decoder are
-DECODERS blocks apart.
+first to last. A block needs B/4 words, 24 at 3 decoders. At 3 decoders the
+re-slice of a decoder's next block must start before the merge has finished
+the previous one, because a 96-step block takes at least 96 cycles of
+re-slice at one step per cycle. Alternate blocks are therefore stored in
+opposite word orders, word w of one block at address w and of the next at
+address w XOR 31, and the re-slice writes a word only once the merge has
+read the word that held that address. A map of unread words enforces this
+at every size.
 
 Parity is checked at every read. An error sets the decoder's sticky bit in
 PARITY_STATUS. The data is sent unchanged. A PARITY_INJECT command inverts
