@@ -31,8 +31,9 @@ set_dont_use [list *x1p*_ASAP7* *xp*_ASAP7* \
     DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_ASAP7* \
     SDF*_ASAP7* DHLx*_ASAP7* DLLx*_ASAP7*]
 
-# The flavours trade leakage for speed, and SLVT must stay under its share of the cells.
-set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
+# The flavours trade leakage for speed, and SLVT must stay under its share of the cells. The build aims
+# short of the period to leave the layout room for wires and repair on the add-compare-select loop.
+set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE) aim $::env(SYNTH_AIM)]
 
 set_thread_count $::env(SYNTH_THREADS)
 

@@ -6,8 +6,9 @@ EQUIV = eqcheck
 # synthesis
 SYNTH_THREADS = 4
 SYNTH_LEAK_PRICE = 0.04
+SYNTH_AIM = 0.85
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
-export SYNTH_THREADS SYNTH_LEAK_PRICE
+export SYNTH_THREADS SYNTH_LEAK_PRICE SYNTH_AIM
 
 # OUT_DIR DECODERS SOURCES..
 SYNTH_RUN = TMPDIR=/tmp $(SYNTH) --run-record $(1)/run.json tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1
