@@ -1,0 +1,140 @@
+TOP = liskeard_vd
+# the decoder count; 'rtl' keeps the RTL's own default, which sign-off also reads
+DECODERS ?= rtl
+VARIANT ?= base
+SIGNOFF_CONFIG = signoff/$(TOP).toml
+
+include tools/tools.mk
+
+SHELL = bash
+.SHELLFLAGS = -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+# sources, in the order of design.json where it exists
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(RTL)),)
+RTL := rtl/vd_pkg.sv $(filter-out rtl/vd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+SDC = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+LINT_MODELS = $(sort $(wildcard model/macros/*.v model/cells/*.v))
+
+# Stages are redone when the content of their inputs changes, not their dates. A stage NAME depends on
+# build/stamps/NAME.sum, which holds the sum of NAME_INPUTS and NAME_SETTINGS and is rewritten only when
+# that sum changes.
+STAMPS = build/stamps
+.PHONY: FORCE
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $($*_INPUTS)); echo '$($*_SETTINGS)'; } | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
+
+.PHONY: all lint bench function sizes synth synth-sizes eqcheck early checks check-slvt check-slvt-layout check-slvt-fails signoff ci clean-synth
+all: synth
+
+# lint
+lint:
+	$(LINT_RUN)
+
+# function: the testbench through sign-off, and the model against the RTL at every accepted size
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
+
+function: synth
+	signoff run $(SIGNOFF_CONFIG) --only lock,function --out build/signoff_function
+
+sizes:
+	SIM_RUN='$(SIM_RUN)' tests/sizes/run
+
+# synthesis
+SYNTH_DIR = build/synth
+synth_INPUTS = $(RTL) $(SDC) tools/synth.tcl
+synth_SETTINGS = DECODERS=$(DECODERS) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_AIM=$(SYNTH_AIM) $(SYNTH_VERSION)
+
+$(SYNTH_DIR)/$(TOP).v: $(STAMPS)/synth.sum
+	mkdir -p $(SYNTH_DIR)
+	$(call SYNTH_RUN,$(SYNTH_DIR),$(DECODERS),$(RTL)) || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
+	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+	tclsh scripts/slvt_share.tcl $@ | tee $(SYNTH_DIR)/slvt_share.txt
+
+synth: $(SYNTH_DIR)/$(TOP).v
+
+# trial sizes, each in a folder of its own
+synth-size-%: FORCE
+	mkdir -p $(SYNTH_DIR)/decoders_$*
+	$(call SYNTH_RUN,$(SYNTH_DIR)/decoders_$*,$*,$(RTL)) || (tail -30 $(SYNTH_DIR)/decoders_$*/synth.log; exit 1)
+	grep -h "FLOW-040" $(SYNTH_DIR)/decoders_$*/synth.log
+
+synth-sizes: $(foreach size,3 4 5 6 7 8,synth-size-$(size))
+
+# equivalence of the synthesized netlist with the RTL
+eqcheck_synth_INPUTS = $(SYNTH_DIR)/$(TOP).v $(RTL) tools/eqcheck.sh
+eqcheck_synth_SETTINGS = DECODERS=$(DECODERS) $(EQUIV_VERSION)
+$(STAMPS)/eqcheck_synth.sum: $(SYNTH_DIR)/$(TOP).v
+
+build/eqcheck/synth/passed: $(STAMPS)/eqcheck_synth.sum
+	$(EQUIV_RUN) build/eqcheck/synth $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/stages $(DECODERS) -- $(RTL)
+	touch $@
+
+# equivalence of the last netlist that the flow wrote, with scan held off
+FLOW_DIR = build/flow/$(VARIANT)
+EQCHECK_STAGE ?= 7_droute
+eqcheck_last_INPUTS = $(FLOW_DIR)/$(EQCHECK_STAGE).odb $(RTL) tools/eqcheck.sh
+eqcheck_last_SETTINGS = VARIANT=$(VARIANT) EQCHECK_STAGE=$(EQCHECK_STAGE) DECODERS=$(DECODERS) $(EQUIV_VERSION) $(PNR_VERSION)
+$(STAMPS)/eqcheck_last.sum: $(FLOW_DIR)/$(EQCHECK_STAGE).odb
+
+build/eqcheck/last_$(VARIANT)/passed: $(STAMPS)/eqcheck_last.sum
+	mkdir -p $(@D)
+	printf 'read_db %s\nwrite_verilog %s\n' $(FLOW_DIR)/$(EQCHECK_STAGE).odb $(@D)/netlist.v > $(@D)/write_netlist.tcl
+	$(PNR_RUN) $(@D)/write_netlist.tcl > $(@D)/write_netlist.log 2>&1
+	$(EQUIV_RUN) $(@D) $(@D)/netlist.v $(SYNTH_DIR)/stages $(DECODERS) scan -- $(RTL)
+	touch $@
+
+eqcheck: build/eqcheck/synth/passed
+
+# place and route
+-include flow/flow.mk
+
+.PHONY: floorplan place route final gds
+floorplan: flow-floorplan
+place: flow-place
+route: flow-route
+final: flow-final
+gds: flow-gds
+
+# sign-off's constraint checks on the placed layout, whose DEF the placement stage writes
+build/flow/%/4_place.def: build/flow/%/4_place.odb ;
+
+early: $(FLOW_DIR)/4_place.def
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --early $<
+
+# own checks
+check-slvt: $(SYNTH_DIR)/$(TOP).v
+	tclsh scripts/slvt_share.tcl $<
+
+# the final layout of each outline; the last flow stage writes its DEF
+build/flow/%/final.def: build/flow/%/9_eco.odb ;
+
+check-slvt-layout: $(foreach variant,$(FLOW_VARIANTS),build/flow/$(variant)/final.def)
+	for def in $^; do tclsh scripts/slvt_share.tcl $$def || exit 1; done
+
+# the check must fail on a netlist with too many SLVT cells
+check-slvt-fails:
+	! tclsh scripts/slvt_share.tcl tests/cases/slvt_heavy.v
+
+checks: check-slvt check-slvt-fails check-slvt-layout flow-checks
+
+# every level from a clean checkout to GDS, then sign-off and the project's own checks
+signoff: synth eqcheck flow-gds
+	status=0; \
+	for variant in $(FLOW_VARIANTS); do \
+	  signoff run $(SIGNOFF_CONFIG) -D variant=$$variant || status=1; \
+	done; \
+	$(MAKE) checks || status=1; \
+	exit $$status
+
+ci:
+	.ci/run
+
+clean-synth:
+	rm -rf $(SYNTH_DIR) $(STAMPS)/synth.sum
