@@ -122,7 +122,9 @@ Register rules
   n mod DECODERS.
 - MARGIN of decoder d holds the largest step spread (see
   :doc:`specification`) over the steps that decoder d has taken since the last
-  clear. It never exceeds 64. After a clear and before the decoder's next
+  clear. Once the input has stopped, these are all accepted steps of every
+  window that the decoder has started, except that window 0 of a stream is
+  started only once step 24 of the stream has arrived. It never exceeds 64. After a clear and before the decoder's next
   step it reads 0.
 - Core-domain writes (PARITY_STATUS, PARITY_INJECT, SYMBOL_COUNT, MARGIN)
   reach the core as a command of exactly one core cycle, however long the

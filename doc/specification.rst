@@ -218,8 +218,10 @@ Output
 Block n is complete when step nB + B + 23 has been accepted, and is then
 decoded and sent. Blocks leave in order, each in step order, two symbols per
 cycle with the earlier one in pcs_symbol[10:0]. The last block of a stream
-therefore leaves only when 24 more steps have arrived. Latency is not
-specified beyond this rule. In a sustained stream pcs_valid may be low
+therefore leaves only when 24 more steps have arrived. The ACS takes the
+first step of window 0 only once step 24 of the stream has arrived, so that
+block 0 is ready as long after its last step as the blocks that follow it.
+Latency is not specified beyond these rules. In a sustained stream pcs_valid may be low
 between the first DECODERS blocks, since window 0 has no acquisition steps
 and finishes early, and it is high in every cycle from the first cycle of
 block DECODERS on.
