@@ -1,0 +1,93 @@
+source flow/load.tcl
+read_db $build_dir/8_finish.odb
+read_built_constraints
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+
+file delete -force $build_dir/9_eco.drc.rpt
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup $hold]
+
+# a round of repair on extracted parasitics, then the touched nets are routed again
+if {$setup < 0 || $hold < 0} {
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental
+  lassign [split $signal_layers -] bottom top
+  detailed_route -output_drc $build_dir/9_eco.drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
+    -or_seed $seed -verbose 1
+  filler_placement $fill_masters
+  global_connect
+  check_placement -verbose
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+}
+
+# insertion match on extracted wires: delay buffers at the clock roots change threshold flavor,
+# which keeps their footprint and their wires, one at a time while the larger corner gap shrinks
+proc insertion_gaps {} {
+  set gaps {}
+  foreach corner $::corners {
+    lappend gaps [expr {[mean_clock_arrival core_clk $corner] - [mean_clock_arrival axi_clk $corner]}]
+  }
+  return $gaps
+}
+proc worst_gap {gaps} {
+  return [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]
+}
+set delays {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match *_clk_delay_* [$inst getName]]} {
+    lappend delays $inst
+  }
+}
+set gaps [insertion_gaps]
+puts "eco: core_clk less axi_clk insertion, slow and fast: $gaps"
+while {[worst_gap $gaps] > $clock_match_limit / 2.0} {
+  set best {}
+  set best_gap [worst_gap $gaps]
+  foreach inst $delays {
+    set master [[$inst getMaster] getName]
+    regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master -> stem flavor
+    foreach other $vts {
+      if {$other eq $flavor} continue
+      $inst swapMaster [[ord::get_db] findMaster $stem$other]
+      set trial [insertion_gaps]
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      if {[worst_gap $trial] < $best_gap} {
+        set best [list $inst $stem$other]
+        set best_gap [worst_gap $trial]
+      }
+    }
+  }
+  if {$best eq {}} break
+  lassign $best inst master
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  set gaps [insertion_gaps]
+  puts "eco: [$inst getName] to $master, insertion gaps $gaps"
+}
+
+set violations 0
+foreach report [list $build_dir/9_eco.drc.rpt $build_dir/7_droute.drc.rpt] {
+  if {[file exists $report]} {
+    set file [open $report]
+    set violations [regexp -all -line {^violation type} [read $file]]
+    close $file
+    break
+  }
+}
+
+report_checks -path_delay max -corner slow -group_path_count 5 > $build_dir/9_eco.setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 > $build_dir/9_eco.hold.rpt
+record_figures 9_eco router_violations $violations
+save_stage 9_eco
+
+# hand-off
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
