@@ -87,8 +87,9 @@ Register map
 ------------
 
 All registers are 32 bits at word addresses. d is a decoder index from 0 to
-DECODERS - 1. Unused bits read 0 and ignore writes. RO/WC registers are read
-only, a read leaves them unchanged, and a write of any value clears them.
+DECODERS - 1. Unused bits read 0 and ignore writes. An RC register is cleared
+by every read that returns it and by a write of any value, so successive
+reads of SYMBOL_COUNT add up to the symbols sent.
 
 ======== ============== ====== ======= ======= =====================================================
 address  name           access domain  reset   fields
@@ -100,10 +101,10 @@ address  name           access domain  reset   fields
 0x010    PARITY_INJECT  RW     core    0       [d] write 1: invert bit 44 of decoder d's next
                                                reverse-memory word; reads 1 until that word
                                                is written
-0x100+   SYMBOL_COUNT   RO/WC  core    0       symbols sent to the PCS from decoder d's blocks,
-0x10*d                                         modulo 2\ :sup:`32`; any write clears it
-0x104+   MARGIN         RO/WC  core    0       [6:0] largest path-metric spread of decoder d
-0x10*d                                         since the last clear; any write clears it
+0x100+   SYMBOL_COUNT   RC     core    0       symbols sent to the PCS from decoder d's blocks,
+0x10*d                                         modulo 2\ :sup:`32`
+0x104+   MARGIN         RC     core    0       [6:0] largest path-metric spread of decoder d
+0x10*d                                         since the last clear
 ======== ============== ====== ======= ======= =====================================================
 
 Every other address, including the per-decoder addresses of decoders that
@@ -124,11 +125,13 @@ Register rules
   :doc:`specification`) over the steps that decoder d has taken since the last
   clear. Once the input has stopped, these are all accepted steps of every
   window that the decoder has started, except that window 0 of a stream is
-  started only once step 24 of the stream has arrived. It never exceeds 64. After a clear and before the decoder's next
-  step it reads 0.
+  started only once step 24 of the stream has arrived. MARGIN never exceeds
+  64, and after a clear it reads 0 until the decoder's next step.
 - Core-domain writes (PARITY_STATUS, PARITY_INJECT, SYMBOL_COUNT, MARGIN)
-  reach the core as a command of exactly one core cycle, however long the
-  AXI write lasts.
+  and the clears by RC reads reach the core as a command of exactly one core
+  cycle, however long the AXI transfer lasts.
+- A write that clears ENABLE stops the merge before the flush, so every
+  reverse-memory word that was read, and counted, reaches the PCS.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -137,8 +140,8 @@ Requests that meet
 case                                       outcome
 ========================================== ============================================
 write and read waiting in the same cycle   the write is served first
-clear of SYMBOL_COUNT and a count in the   the count wins: the counter reads 4
-same core cycle
+clear of SYMBOL_COUNT by a write and a      the count wins: the counter reads 4
+count in the same core cycle
 clear of MARGIN and a step in the same     the step wins: MARGIN reads that step's
 core cycle                                 spread
 clear of a PARITY_STATUS bit and a new     the new error wins: the bit stays set
@@ -146,8 +149,9 @@ parity error in the same core cycle
 PARITY_INJECT while an injection is armed  one injection stays armed
 reverse-memory write in the cycle of the   the injection applies to the next write,
 PARITY_INJECT command                      not the one in that cycle
-read of a counter while it counts          either the value before or after that
-                                           count; the order is free
+read of a counter in the core cycle of a   the count is returned by this read or by
+count                                      the next one, and never lost or counted
+                                           twice; which of the two is free
 ========================================== ============================================
 
 Pin order

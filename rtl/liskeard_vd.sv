@@ -183,8 +183,8 @@ module liskeard_vd #(
       margin_clear_column <= margin_clear[d];
     end
 
-    // The gate latches its enable in the low phase, so an enable registered at one edge
-    // passes the next; each term below is registered beside the input it lets through.
+    // the gate latches its enable in the low phase, so an enable registered at an edge lets the
+    // next edge through; each term is registered in step with the decoder input it serves
     always_ff @(posedge core_clk) begin
       clock_enable <= !clock_gate[d]
                       | busy

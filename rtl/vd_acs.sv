@@ -87,14 +87,19 @@ module vd_acs (
   end
 
   // survivor write, one lane a step
+  // The lane is kept one-hot beside the step count, so that registers drive the mask pins.
+  logic [3:0] lane;
+
   always_ff @(posedge clock) begin
     if (clear) begin
       survivor_write <= 1'b0;
       survivor_step <= 8'd0;
+      lane <= 4'b0001;
     end else begin
       survivor_write <= step;
       if (survivor_write) begin
         survivor_step <= survivor_step + 8'd1;
+        lane <= {lane[2:0], lane[3]};
       end
     end
   end
@@ -103,8 +108,8 @@ module vd_acs (
   assign survivor_data = {4{decision}};
 
   always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      survivor_mask[16*lane +: 16] = {16{survivor_step[1:0] == 2'(lane)}};
+    for (int index = 0; index < 4; index++) begin
+      survivor_mask[16*index +: 16] = {16{lane[index]}};
     end
   end
 

@@ -41,13 +41,14 @@ module vd_axi_regs #(
   localparam logic [1:0] SLVERR = 2'd2;
   localparam logic [1:0] DECERR = 2'd3;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
     WRITE_DECODE,
     WRITE_TAKE,
     WRITE_RESPOND,
     READ_TAKE,
     READ_WAIT,
+    READ_SETTLE,
     READ_CAPTURE,
     READ_RESPOND
   } state_t;
@@ -108,6 +109,7 @@ module vd_axi_regs #(
   logic                write_response_valid;
   logic                read_response_valid;
   logic                command_valid;
+  logic                capture_request;
   command_t            command;
   logic [DECODERS-1:0] command_mask;
   logic [31:0]         read_data;
@@ -116,6 +118,7 @@ module vd_axi_regs #(
   always_ff @(posedge axi_clock) begin
     if (axi_reset) begin
       state <= IDLE;
+      capture_request <= 1'b0;
       write_ready <= 1'b0;
       read_ready <= 1'b0;
       write_response_valid <= 1'b0;
@@ -123,6 +126,7 @@ module vd_axi_regs #(
       command_valid <= 1'b0;
     end else begin
       command_valid <= 1'b0;
+      capture_request <= 1'b0;
       case (state)
         IDLE: begin
           if (s_axi_awvalid & s_axi_wvalid) begin
@@ -150,9 +154,14 @@ module vd_axi_regs #(
         end
         READ_TAKE: begin
           read_ready <= 1'b0;
+          command_valid <= (hit_count | hit_margin) & response == OKAY;
+          capture_request <= 1'b1;
           state <= READ_WAIT;
         end
         READ_WAIT: begin
+          state <= READ_SETTLE;
+        end
+        READ_SETTLE: begin
           state <= READ_CAPTURE;
         end
         READ_CAPTURE: begin
@@ -172,8 +181,8 @@ module vd_axi_regs #(
     end
   end
 
-  // The axi reset reaches CONTROL one cycle after the port, so that the merge has stopped
-  // reading before the flush.
+  // the axi reset reaches CONTROL one cycle after the port, so that the merge has stopped
+  // reading before the flush
   logic axi_reset_delayed;
 
   always_ff @(posedge axi_clock) begin
@@ -184,7 +193,7 @@ module vd_axi_regs #(
     if (axi_reset_delayed) begin
       control_enable <= 1'b0;
       clock_gate_enable <= '0;
-    end else if (state == WRITE_TAKE & response == OKAY) begin
+    end else if (state == WRITE_TAKE) begin
       if (hit_control) begin
         control_enable <= write_data[0];
       end
@@ -194,8 +203,8 @@ module vd_axi_regs #(
     end
   end
 
-  // A write that clears ENABLE is seen four core cycles ahead of its handshake, so the merge
-  // stops reading in time for every word read to leave before pcs_valid drops.
+  // a write that clears ENABLE is seen four core cycles ahead of its handshake, which gives the
+  // merge time to stop reading and send every word it has read before pcs_valid drops
   logic control_stopping;
 
   always_ff @(posedge axi_clock) begin
@@ -220,12 +229,18 @@ module vd_axi_regs #(
   always_ff @(posedge axi_clock) begin
     if (state == WRITE_TAKE) begin
       s_axi_bresp <= response;
+    end
+  end
+
+  // reads of SYMBOL_COUNT and MARGIN clear them as writes do
+  always_ff @(posedge axi_clock) begin
+    if (state == WRITE_TAKE | state == READ_TAKE) begin
       command <= hit_status ? COMMAND_STATUS : hit_inject ? COMMAND_INJECT : hit_count ? COMMAND_COUNT : COMMAND_MARGIN;
       command_mask <= hit_status | hit_inject ? write_data : decoder_selected;
     end
   end
 
-  // the response is fixed at the address handshake, the data one cycle later
+  // the response is fixed at the address handshake
   logic [1:0] read_response;
 
   always_ff @(posedge axi_clock) begin
@@ -257,7 +272,7 @@ module vd_axi_regs #(
     end
   end
 
-  // Outputs drop with the synchronized reset itself, one edge before the registers clear.
+  // outputs drop with the synchronized reset itself, one edge before the registers clear
   assign s_axi_awready = write_ready & !axi_reset;
   assign s_axi_wready = write_ready & !axi_reset;
   assign s_axi_bvalid = write_response_valid & !axi_reset;
@@ -272,7 +287,7 @@ module vd_axi_regs #(
     clock_gate <= clock_gate_enable;
   end
 
-  // An axi_clk cycle spans two core cycles, so each command is cut to the first of them.
+  // an axi_clk cycle spans two core cycles, so each command is cut to the first of them
   logic                command_seen;
   logic                command_start;
   logic [DECODERS-1:0] status_clear;
@@ -298,29 +313,48 @@ module vd_axi_regs #(
     end
   end
 
-  // core-domain read data, captured beside the register block
+  // core-domain read data is captured beside the register block, with its selects registered
+  // on axi_clk at the address handshake so that the crossing is a plain and-or
+  logic                select_status;
+  logic                select_inject;
+  logic [DECODERS-1:0] select_count;
+  logic [DECODERS-1:0] select_margin;
+
+  always_ff @(posedge axi_clock) begin
+    if (state == READ_TAKE) begin
+      select_status <= hit_status;
+      select_inject <= hit_inject;
+      select_count <= hit_count ? decoder_selected : '0;
+      select_margin <= hit_margin ? decoder_selected : '0;
+    end
+  end
+
   logic [31:0] core_read_value;
 
   always_comb begin
     core_read_value = '0;
-    if (hit_status) begin
-      core_read_value[DECODERS-1:0] = parity_status;
-    end
-    if (hit_inject) begin
-      core_read_value[DECODERS-1:0] = inject_armed;
-    end
+    core_read_value[DECODERS-1:0] = (select_status ? parity_status : '0) | (select_inject ? inject_armed : '0);
     for (int k = 0; k < DECODERS; k++) begin
-      if (decoder_selected[k] & hit_count) begin
-        core_read_value = symbol_count[k];
-      end
-      if (decoder_selected[k] & hit_margin) begin
-        core_read_value[6:0] = margin[k];
-      end
+      core_read_value = core_read_value | (select_count[k] ? symbol_count[k] : '0);
+      core_read_value[6:0] = core_read_value[6:0] | (select_margin[k] ? margin[k] : '0);
     end
   end
 
+  // a read's clear reaches its decoder two edges after the command pulse, and the column register
+  // holds the value from just before the clear one edge later; the capture takes exactly that
+  // value, so a count or step in the cycle of the clear stays in the decoder for the next read
+  logic       capture_seen;
+  logic [2:0] capture_delay;
+
   always_ff @(posedge core_clock) begin
-    read_capture <= core_read_value;
+    capture_seen <= capture_request;
+    capture_delay <= {capture_delay[1:0], capture_request & !capture_seen};
+  end
+
+  always_ff @(posedge core_clock) begin
+    if (capture_delay[2]) begin
+      read_capture <= core_read_value;
+    end
   end
 
   // commands last exactly one core cycle

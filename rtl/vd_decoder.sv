@@ -36,11 +36,13 @@ module vd_decoder #(
 
   assign clear = reset | flush;
 
-  // ring writes; every window keeps its block ACQUISITION_WORDS above its base
+  // ring writes
+  // A window's block starts ACQUISITION_WORDS above its base, also in a window without acquisition words.
   logic       ring_write;
   logic [6:0] ring_write_address;
   logic [6:0] write_address;
   logic [6:0] next_base;
+  logic [6:0] next_block_base;
   logic [6:0] window_start;
   logic [6:0] window_block_base;
   logic       window_no_acquisition;
@@ -51,7 +53,7 @@ module vd_decoder #(
     if (!sample_first) begin
       ring_write_address = write_address;
     end else if (sample_no_acquisition) begin
-      ring_write_address = next_base + 7'(ACQUISITION_WORDS);
+      ring_write_address = next_block_base;
     end else begin
       ring_write_address = next_base;
     end
@@ -60,8 +62,10 @@ module vd_decoder #(
   always_ff @(posedge clock) begin
     if (clear) begin
       next_base <= 7'd0;
+      next_block_base <= 7'(ACQUISITION_WORDS);
     end else if (sample_write && sample_first) begin
       next_base <= next_base + 7'(BASE_ADVANCE);
+      next_block_base <= next_block_base + 7'(BASE_ADVANCE);
     end
   end
 
@@ -71,12 +75,13 @@ module vd_decoder #(
     end
     if (sample_write && sample_first) begin
       window_start <= ring_write_address;
-      window_block_base <= next_base + 7'(ACQUISITION_WORDS);
+      window_block_base <= next_block_base;
       window_no_acquisition <= sample_no_acquisition;
     end
   end
 
-  // ACS reads, one word every other cycle at most, each of a word written at an earlier edge
+  // ACS reads
+  // The ACS reads a word at most every other cycle, and only a word written at an earlier edge.
   logic [7:0] words_ready;
   logic [6:0] acs_index;
   logic [6:0] acs_address;
@@ -130,7 +135,7 @@ module vd_decoder #(
     end
   end
 
-  // ring port, the ACS first
+  // ring read port, the ACS first
   logic        reslice_read;
   logic [6:0]  reslice_address;
   logic [63:0] ring_data;
@@ -249,6 +254,8 @@ module vd_decoder #(
     .survivor_read    (survivor_read),
     .survivor_address (survivor_read_address),
     .survivor_data    (survivor_data),
+    .survivor_write   (survivor_write),
+    .survivor_write_address (survivor_write_address),
     .group_valid      (group_valid),
     .group_subsets    (group_subsets),
     .group_index      (group_index),

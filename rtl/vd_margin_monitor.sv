@@ -52,7 +52,7 @@ module vd_margin_monitor (
     end
   end
 
-  // of each half
+  // least and largest of each half
   logic [1:0][7:0] half_low;
   logic [1:0][7:0] half_high;
 

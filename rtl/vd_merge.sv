@@ -30,7 +30,7 @@ module vd_merge #(
   end
 
   // block_ready and its column register show the old stream for a few cycles after a reset
-  // or flush, so the sequencer waits until they have settled.
+  // or flush, so the sequencer waits until they have settled
   logic [HOLD_CYCLES-1:0] clear_history;
   logic                   hold;
 
@@ -70,6 +70,14 @@ module vd_merge #(
   assign read_now = reading & !second_cycle & !stop;
   assign release_now = reading & second_cycle & last_word & !stop;
 
+  // a block of column k is ready k cycles later than at column 0, because the sample bus has a
+  // stage a column; starting from idle the sequencer waits DECODERS-1-k cycles, so that each later
+  // block of a sustained stream is ready by the time the one before has been read
+  logic [BLOCK_BITS-1:0] start_wait;
+  logic                  start_now;
+
+  assign start_now = start_wait == BLOCK_BITS'(DECODERS - 1) - block;
+
   // stop comes ahead of a disable or axi reset, so every word read still reaches the pcs pins
   always_ff @(posedge clock) begin
     if (hold) begin
@@ -77,9 +85,13 @@ module vd_merge #(
       second_cycle <= 1'b0;
       word <= '0;
       block <= '0;
+      start_wait <= '0;
     end else if (!stop) begin
       if (!reading) begin
-        reading <= ready_current;
+        if (ready_current) begin
+          reading <= start_now;
+          start_wait <= start_now ? '0 : start_wait + 1'b1;
+        end
       end else if (!second_cycle) begin
         second_cycle <= 1'b1;
       end else if (last_word) begin
@@ -113,19 +125,21 @@ module vd_merge #(
 
   // symbols of a read arrive two cycles after its request
   logic [DECODERS-1:0] returning [2];
+  logic                word_returned;
 
   always_ff @(posedge clock) begin
     if (clear) begin
       returning[0] <= '0;
       returning[1] <= '0;
+      word_returned <= 1'b0;
     end else begin
       returning[0] <= block_read;
       returning[1] <= returning[0];
+      word_returned <= |returning[0];
     end
   end
 
   logic [43:0] symbols_selected;
-  logic        word_returned;
 
   always_comb begin
     symbols_selected = '0;
@@ -133,8 +147,6 @@ module vd_merge #(
       symbols_selected = symbols_selected | (returning[1][k] ? block_symbols[k] : '0);
     end
   end
-
-  assign word_returned = |returning[1];
 
   // two symbols a cycle to the pcs pins
   logic [21:0] later_symbols;
@@ -172,6 +184,7 @@ module vd_merge #(
     if (!hold) begin
       assert (int'(block) < DECODERS);
       assert (int'(word) < BLOCK_WORDS);
+      assert (int'(start_wait) < DECODERS);
       assert (!(word_returned & later_valid));
     end
   end

@@ -51,7 +51,7 @@ module vd_reslice (
     return distance[5:1];
   endfunction
 
-  // two ring words a group, the later steps first, one read at most every other cycle
+  // two ring words a group, later steps first
   logic       upper_done;
   logic       issued;
   logic       issued_lower;

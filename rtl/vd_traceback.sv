@@ -11,6 +11,8 @@ module vd_traceback #(
   output logic            survivor_read,
   output logic [5:0]      survivor_address,
   input  logic [63:0]     survivor_data,
+  input  logic            survivor_write,
+  input  logic [5:0]      survivor_write_address,
   output logic            group_valid,
   output logic [11:0]     group_subsets,
   output logic [4:0]      group_index,
@@ -69,7 +71,7 @@ module vd_traceback #(
 
   assign best_state = less(half_metric[1], half_metric[0]) ? {1'b1, half_state[1]} : {1'b0, half_state[0]};
 
-  // a finished window waits here for the previous block to leave
+  // finished window, waiting for the re-slice
   logic       pending_valid;
   logic [2:0] pending_state;
   logic [5:0] pending_end_word;
@@ -103,7 +105,8 @@ module vd_traceback #(
     end
   end
 
-  // survivor reads, last word first; the macro output holds a fetched word until it is loaded
+  // survivor reads, last word first
+  // A fetched word waits on the macro output until the word register is free, since no read follows it.
   logic [4:0] fetch_left;
   logic [5:0] fetch_address;
   logic       fetch_pending;
@@ -201,10 +204,25 @@ module vd_traceback #(
 
   assign busy = pair_valid | half_valid | pending_valid | active | group_valid;
 
+  // checks
+  logic [5:0] trace_low;
+
+  always_ff @(posedge clock) begin
+    if (start) begin
+      trace_low <= pending_end_word - 6'(TRACE_WORDS - 1);
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (!clear) begin
       assert (!(half_valid && pending_valid && !start));
       assert (fetch_left <= 5'(TRACE_WORDS));
+      if (survivor_write && active && fetch_left != 5'd0) begin
+        assert (6'(survivor_write_address - trace_low) > 6'(fetch_address - trace_low));
+      end
+      if (survivor_write && pending_valid) begin
+        assert (6'(pending_end_word - survivor_write_address) >= 6'(TRACE_WORDS));
+      end
     end
   end
 
