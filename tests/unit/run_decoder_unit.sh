@@ -1,5 +1,5 @@
 #!/bin/sh
-# Decoder unit testbench at 3 and 6 decoders; exits non-zero on any failure.
+# Decoder unit testbench, at 3 and 6 decoders unless DECODER_SIZES names others; exits non-zero on any failure.
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -19,8 +19,11 @@ sources="$rtl/vd_pkg.sv $root/model/vd_model_pkg.sv $gate
 
 default_runs="noise=0 gap=0 gating=0 seed=1
 noise=15 gap=30 gating=1 seed=2
-noise=40 gap=10 gating=1 seed=3
-noise=60 gap=0 gating=0 seed=4"
+noise=40 gap=10 gating=1 early=1 seed=3
+noise=60 gap=0 gating=0 seed=4
+noise=30 gap=50 gating=1 slow=6 seed=5
+zero=1 gap=20 gating=1 early=1 seed=6
+constant=1 gap=0 gating=1 seed=7"
 
 passed=0
 failed=0

@@ -13,8 +13,10 @@ module vd_decoder_tb;
   int stream_words;
   int gating;
   int constant;
+  int zero;
   int verbose;
   int seed;
+  int cycle_count;
 
   logic clock = 1'b0;
 
@@ -83,6 +85,21 @@ module vd_decoder_tb;
     );
   end
 
+  // internal signals the bench follows
+  logic [DECODERS-1:0][7:0][7:0] all_path_metrics;
+  logic [DECODERS-1:0]           all_steps;
+  logic [DECODERS-1:0]           all_window_done;
+  logic [DECODERS-1:0]           all_search_done;
+  logic [DECODERS-1:0][2:0]      all_best_states;
+
+  for (genvar d = 0; d < DECODERS; d++) begin : peek
+    assign all_path_metrics[d] = decoders[d].decoder.path_metric;
+    assign all_steps[d] = decoders[d].decoder.step;
+    assign all_window_done[d] = decoders[d].decoder.window_done;
+    assign all_search_done[d] = decoders[d].decoder.traceback.half_valid;
+    assign all_best_states[d] = decoders[d].decoder.traceback.best_state;
+  end
+
   // repeatable random numbers
   logic [31:0] random_state;
 
@@ -130,7 +147,7 @@ module vd_decoder_tb;
       ideal = symbol_samples(encoder_state, symbol);
       encoder_state = encoder_next(encoder_state, symbol);
       for (int p = 0; p < 4; p++) begin
-        samples[8*p +: 8] = noisy(ideal[8*p +: 8]);
+        samples[8*p +: 8] = (zero != 0) ? 8'd0 : noisy(ideal[8*p +: 8]);
         word[8*(2*p+s) +: 8] = samples[8*p +: 8];
       end
       sent.push_back(symbol);
@@ -193,14 +210,111 @@ module vd_decoder_tb;
     end
   endtask
 
-  // merge: blocks in order, a word every other cycle
+  // merge: blocks in order, a word every other cycle at most
   int out_block;
   int out_word;
   int out_wait;
-  logic [1:0][4:0] check_word;
-  logic [1:0]      check_valid;
+  int check_decoder[2];
+  int check_block[2];
+  int check_word[2];
+  logic [1:0] check_valid;
   int merge_stalls;
-  int cycle_count;
+  int early_release;
+  int slow_merge;
+
+  task automatic check_word_read(input int d, input int n, input int w);
+    for (int i = 0; i < 4; i++) begin
+      int index;
+      symbol_t got;
+      index = n * BLOCK_STEPS + 4 * w + i;
+      got = block_symbols[d][11*i +: 11];
+      if (index >= model.decoded.size()) begin
+        errors++;
+        $display("ERROR block %0d symbol %0d: decoded before the model", n, index);
+      end else if (got !== model.decoded[index]) begin
+        errors++;
+        if (errors < 10) begin
+          $display("ERROR stream %0d block %0d symbol %0d: got %03h model %03h sent %03h", streams, n,
+                   index, got, model.decoded[index], sent[index]);
+        end
+      end
+      checked++;
+      if (noise <= 15 && zero == 0) begin
+        if (got !== sent[index]) begin
+          errors++;
+          if (errors < 10) begin
+            $display("ERROR stream %0d symbol %0d: got %03h sent %03h", streams, index, got, sent[index]);
+          end
+        end
+        checked_sent++;
+      end
+    end
+    if (block_parity_error[d]) begin
+      parity_errors_seen++;
+    end
+  endtask
+
+  task automatic merge_cycle();
+    int d;
+    block_read = '0;
+    block_release = '0;
+
+    // the word read two edges ago
+    for (int e = 0; e < DECODERS; e++) begin
+      if (block_parity_error[e] && !(check_valid[1] && check_decoder[1] == e)) begin
+        errors++;
+        $display("ERROR parity error of decoder %0d without a read", e);
+      end
+    end
+    if (check_valid[1]) begin
+      check_word_read(check_decoder[1], check_block[1], check_word[1]);
+      if (check_word[1] == REVERSE_WORDS - 1 && early_release == 0) begin
+        block_release[check_decoder[1]] = 1'b1;
+      end
+    end
+    check_valid[1] = check_valid[0];
+    check_decoder[1] = check_decoder[0];
+    check_block[1] = check_block[0];
+    check_word[1] = check_word[0];
+    check_valid[0] = 1'b0;
+
+    d = out_block % DECODERS;
+    if (gap_percent == 0 && slow_merge == 0 && stream_on && words_sent < stream_limit && out_block > 0
+        && out_word == 0 && out_wait == 0 && !block_ready[d]) begin
+      merge_stalls++;
+      if (verbose != 0) begin
+        $display("stream %0d merge waits for block %0d at %0d", streams, out_block, cycle_count);
+      end
+    end
+    if (out_wait > 0) begin
+      out_wait--;
+    end else if (block_ready[d] && !block_release[d] && !(out_word == 0 && check_valid[1] && check_decoder[1] == d)) begin
+      block_read[d] = 1'b1;
+      block_address = 5'(out_word);
+      check_valid[0] = 1'b1;
+      check_decoder[0] = d;
+      check_block[0] = out_block;
+      check_word[0] = out_word;
+      out_wait = 1 + ((slow_merge > 0) ? random_below(slow_merge + 1) : 0);
+      if (out_word == REVERSE_WORDS - 1) begin
+        if (early_release != 0) begin
+          block_release[d] = 1'b1;
+        end
+        out_block++;
+        out_word = 0;
+      end else begin
+        out_word++;
+      end
+    end
+  endtask
+
+  task automatic clear_merge();
+    out_block = 0;
+    out_word = 0;
+    out_wait = 0;
+    check_valid = '0;
+  endtask
+
   int block_end_cycle[int];
   int latency_low[2];
   int latency_high[2];
@@ -217,7 +331,7 @@ module vd_decoder_tb;
           n++;
         end
         kind = (n == 0) ? 0 : 1;
-        if (block_end_cycle.exists(n) && gap_percent == 0) begin
+        if (block_end_cycle.exists(n) && gap_percent == 0 && slow_merge == 0) begin
           int latency;
           latency = cycle_count - block_end_cycle[n];
           if (verbose != 0) begin
@@ -231,83 +345,6 @@ module vd_decoder_tb;
     ready_seen = block_ready;
   endtask
 
-  task automatic merge_cycle();
-    int d;
-    block_read = '0;
-    block_release = '0;
-    d = out_block % DECODERS;
-
-    // check the word read two edges ago
-    if (check_valid[1]) begin
-      for (int i = 0; i < 4; i++) begin
-        int index;
-        symbol_t got;
-        index = out_block * BLOCK_STEPS + 4 * int'(check_word[1]) + i;
-        got = block_symbols[d][11*i +: 11];
-        if (index >= model.decoded.size()) begin
-          errors++;
-          $display("ERROR block %0d symbol %0d: decoded before the model", out_block, index);
-        end else if (got !== model.decoded[index]) begin
-          errors++;
-          if (errors < 10) begin
-            $display("ERROR stream %0d block %0d symbol %0d: got %03h model %03h sent %03h", streams, out_block,
-                     index, got, model.decoded[index], sent[index]);
-          end
-        end
-        checked++;
-        if (noise <= 15) begin
-          if (got !== sent[index]) begin
-            errors++;
-            if (errors < 10) begin
-              $display("ERROR stream %0d symbol %0d: got %03h sent %03h", streams, index, got, sent[index]);
-            end
-          end
-          checked_sent++;
-        end
-      end
-      if (block_parity_error[d]) begin
-        parity_errors_seen++;
-      end
-      if (int'(check_word[1]) == REVERSE_WORDS - 1) begin
-        block_release[d] = 1'b1;
-        out_block++;
-        out_word = 0;
-      end
-    end else if (block_parity_error[d]) begin
-      errors++;
-      $display("ERROR parity error without a read");
-    end
-    check_valid[1] = check_valid[0];
-    check_word[1] = check_word[0];
-    check_valid[0] = 1'b0;
-
-    d = out_block % DECODERS;
-    if (gap_percent == 0 && stream_on && words_sent < stream_limit && out_block > 0 && out_word == 0
-        && out_wait == 0 && !block_ready[d] && !check_valid[1] && !check_valid[0]) begin
-      merge_stalls++;
-      if (verbose != 0) begin
-        $display("stream %0d merge waits for block %0d at %0d", streams, out_block, cycle_count);
-      end
-    end
-    if (out_wait > 0) begin
-      out_wait--;
-    end else if (block_ready[d] && out_word < REVERSE_WORDS && !block_release[d]) begin
-      block_read[d] = 1'b1;
-      block_address = 5'(out_word);
-      check_valid[0] = 1'b1;
-      check_word[0] = 5'(out_word);
-      out_word++;
-      out_wait = 1;
-    end
-  endtask
-
-  task automatic clear_merge();
-    out_block = 0;
-    out_word = 0;
-    out_wait = 0;
-    check_valid = '0;
-  endtask
-
   task automatic new_stream();
     model.start_stream();
     sent.delete();
@@ -317,6 +354,106 @@ module vd_decoder_tb;
     streams++;
     clear_merge();
   endtask
+
+  // spreads of the steps each decoder takes, and commands that meet them
+  int bench_margin[DECODERS];
+  longint bench_count[DECODERS];
+  logic [DECODERS-1:0] stepped;
+  int clear_tests;
+  int margin_clears;
+  int count_clears;
+  int count_check;
+
+  // the margin monitor shows a step's spread four edges after the step
+  localparam int MONITOR_LATENCY = 4;
+  int time_index;
+  int margin_from[DECODERS];
+  int committed[DECODERS];
+  int delay_time[DECODERS][MONITOR_LATENCY+1];
+  int delay_spread[DECODERS][MONITOR_LATENCY+1];
+  int expected_state[DECODERS][$];
+  int states_checked;
+
+  task automatic follow_registers();
+    time_index++;
+    for (int d = 0; d < DECODERS; d++) begin
+      metrics_t pm;
+      for (int j = 0; j < 8; j++) begin
+        pm[j] = path_metric_of(d, j);
+      end
+      if (stepped[d]) begin
+        if (spread(pm) > bench_margin[d]) begin
+          bench_margin[d] = spread(pm);
+        end
+      end
+      for (int i = MONITOR_LATENCY; i > 0; i--) begin
+        delay_time[d][i] = delay_time[d][i-1];
+        delay_spread[d][i] = delay_spread[d][i-1];
+      end
+      delay_time[d][0] = stepped[d] ? time_index : -1;
+      delay_spread[d][0] = stepped[d] ? spread(pm) : 0;
+      if (delay_time[d][MONITOR_LATENCY] >= 0 && delay_time[d][MONITOR_LATENCY] >= margin_from[d]
+          && delay_spread[d][MONITOR_LATENCY] > committed[d]) begin
+        committed[d] = delay_spread[d][MONITOR_LATENCY];
+      end
+      if (int'(margin[d]) != committed[d]) begin
+        errors++;
+        if (errors < 10) begin
+          $display("ERROR decoder %0d margin %0d at %0d, expected %0d", d, margin[d], time_index, committed[d]);
+        end
+      end
+
+      // best state of every finished window
+      if (all_window_done[d]) begin
+        expected_state[d].push_back(best_state(pm));
+      end
+      if (all_search_done[d]) begin
+        if (expected_state[d].size() == 0 || int'(all_best_states[d]) != expected_state[d][0]) begin
+          errors++;
+          $display("ERROR decoder %0d best state %0d", d, all_best_states[d]);
+        end else begin
+          void'(expected_state[d].pop_front());
+          states_checked++;
+        end
+      end
+
+      if (count_check == d) begin
+        if (symbol_count[d] !== 32'd4) begin
+          errors++;
+          $display("ERROR decoder %0d: a count clear with a read leaves %0d", d, symbol_count[d]);
+        end
+        count_check = -1;
+      end
+    end
+    stepped = all_steps;
+    count_clear = '0;
+    margin_clear = '0;
+
+    // clears of one decoder in the cycle of one of its steps or reads
+    if (clear_tests != 0 && stream_on && random_below(40) == 0) begin
+      int d;
+      d = random_below(DECODERS);
+      if (all_steps[d]) begin
+        margin_clear[d] = 1'b1;
+        bench_margin[d] = 0;
+        margin_from[d] = time_index + 1;
+        committed[d] = 0;
+        margin_clears++;
+      end
+    end
+  endtask
+
+  function automatic logic [7:0] path_metric_of(input int d, input int j);
+    logic [7:0] value;
+    value = 8'd0;
+    for (int i = 0; i < DECODERS; i++) begin
+      if (i == d) begin
+        value = all_path_metrics[i][j];
+      end
+    end
+    return value;
+  endfunction
+
 
   // one cycle of the bench
   task automatic cycle();
@@ -331,7 +468,20 @@ module vd_decoder_tb;
     end
     stage_word();
     note_latency();
+    follow_registers();
     merge_cycle();
+    for (int d = 0; d < DECODERS; d++) begin
+      if (block_read[d]) begin
+        if (clear_tests != 0 && count_check < 0 && random_below(8) == 0) begin
+          count_clear[d] = 1'b1;
+          count_check = d;
+          count_clears++;
+          bench_count[d] = 4;
+        end else begin
+          bench_count[d] += 4;
+        end
+      end
+    end
   endtask
 
   task automatic run_stream(input int words, input int drain_cycles);
@@ -353,16 +503,31 @@ module vd_decoder_tb;
     next_valid = 1'b0;
     if (is_reset) begin
       reset = 1'b1;
+      for (int d = 0; d < DECODERS; d++) begin
+        margin_from[d] = 1 << 30;
+        committed[d] = 0;
+      end
     end else begin
       flush = 1'b1;
     end
+    for (int d = 0; d < DECODERS; d++) begin
+      expected_state[d].delete();
+    end
     block_read = '0;
     block_release = '0;
-    repeat (2) @(negedge clock);
+    repeat (2) begin
+      @(negedge clock);
+      follow_registers();
+    end
     reset = 1'b0;
     flush = 1'b0;
     if (is_reset) begin
       model.clear_registers();
+      for (int d = 0; d < DECODERS; d++) begin
+        bench_margin[d] = 0;
+        bench_count[d] = 0;
+        margin_from[d] = time_index + 1;
+      end
     end
     new_stream();
   endtask
@@ -406,9 +571,30 @@ module vd_decoder_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("constant=%d", constant)) constant = 0;
     if (!$value$plusargs("verbose=%d", verbose)) verbose = 0;
+    if (!$value$plusargs("zero=%d", zero)) zero = 0;
+    if (!$value$plusargs("early=%d", early_release)) early_release = 0;
+    if (!$value$plusargs("slow=%d", slow_merge)) slow_merge = 0;
     random_state = 32'(seed) * 32'h9e3779b9 + 32'd1;
     model = new(DECODERS);
     merge_stalls = 0;
+    clear_tests = 0;
+    margin_clears = 0;
+    count_clears = 0;
+    count_check = -1;
+    time_index = 0;
+    states_checked = 0;
+    for (int d = 0; d < DECODERS; d++) begin
+      margin_from[d] = 0;
+      committed[d] = 0;
+      for (int i = 0; i <= MONITOR_LATENCY; i++) begin
+        delay_time[d][i] = -1;
+      end
+    end
+    stepped = '0;
+    for (int d = 0; d < DECODERS; d++) begin
+      bench_margin[d] = 0;
+      bench_count[d] = 0;
+    end
     cycle_count = 0;
     ready_seen = '0;
     latency_low = '{1000000, 1000000};
@@ -461,8 +647,17 @@ module vd_decoder_tb;
     pulse_flush(1'b0);
     run_stream(stream_words / 3, 0);
     pulse_flush(1'b0);
+    clear_tests = 1;
     run_stream(stream_words, 40 * BLOCK_STEPS);
+    clear_tests = 0;
     check_drained(1'b0);
+    for (int d = 0; d < DECODERS; d++) begin
+      if (int'(margin[d]) != bench_margin[d] || symbol_count[d] !== 32'(bench_count[d])) begin
+        errors++;
+        $display("ERROR decoder %0d after clears: margin %0d, expected %0d, count %0d, expected %0d", d,
+                 margin[d], bench_margin[d], symbol_count[d], bench_count[d]);
+      end
+    end
 
     // a reset in mid-stream, then a new stream
     pulse_flush(1'b1);
@@ -494,12 +689,20 @@ module vd_decoder_tb;
       errors++;
       $display("ERROR model: %s", model.error_text);
     end
+    if (margin_clears == 0 || count_clears == 0) begin
+      errors++;
+      $display("ERROR no clear met a step or a read");
+    end
+    if (states_checked == 0) begin
+      errors++;
+      $display("ERROR no best state checked");
+    end
     if (checked == 0) begin
       errors++;
       $display("ERROR no symbol checked");
     end
-    $display("DECODERS %0d noise %0d gap %0d gating %0d: %0d symbols checked against the model, %0d against the sent",
-             DECODERS, noise, gap_percent, gating, checked, checked_sent);
+    $display("DECODERS %0d noise %0d gap %0d gating %0d: %0d symbols checked against the model, %0d against the sent, %0d best states, %0d margin and %0d count clears",
+             DECODERS, noise, gap_percent, gating, checked, checked_sent, states_checked, margin_clears, count_clears);
     if (errors == 0) begin
       $display("1 passed, 0 failed");
     end else begin
