@@ -2,9 +2,11 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had no part in it
-and worked concrete cases through it. A second review of the plan added two
-cases on the clock crossing. Each row gives the failing case, its severity,
-the fix or the reason for none, and the test or run that covers it.
+and worked concrete cases through it (R1 to R10). A second review of the plan
+added two cases on the clock crossing (S1 and S2), and faults found later in
+the work are listed as F1 to F4. Each row gives the failing case, its
+severity, the fix or the reason for none, and the test or run that covers
+it.
 
 Findings
 --------
@@ -25,7 +27,7 @@ Findings
      - high
      - Pair metrics are halved, which bounds the step spread at 32, the path
        spread at 64 and compared sums at 96 (specification, Metric bound).
-     - Bench run ``test=spread``; RTL assertion on the spread in every step;
+     - Bench run ``test=margin``; RTL assertion on the spread in every step;
        MARGIN register against the model.
    * - R2
      - A block index taken from a free-running pair count breaks at the
@@ -54,7 +56,8 @@ Findings
      - high
      - The gate opens during reset, flush and register commands, and gate
        bits reset to 0.
-     - Bench run ``test=gating``; four-state simulation after reset.
+     - Bench runs ``test=idle_reset`` and ``test=clock_gate``; four-state
+       simulation after reset (``tests/xprop``).
    * - R6
      - A 10 um revised strip moves every west pin 16 nm off its track.
      - medium
@@ -68,13 +71,14 @@ Findings
      - medium
      - The first L = 9 symbols of a stream are checked against the model
        only (specification, Correcting radius).
-     - Bench run ``test=starts``; ``tests/cases/start_distance.py``.
+     - Bench run ``test=restart``; ``tests/cases/start_distance.py``.
    * - R8
      - A clock gate inferred by synthesis has its test enable tied off, so
        its bank shifts only in random cycles.
      - medium
      - The scan step connects every gate's test enable to scan_en.
-     - Scan shift simulation through every chain; floorplan and scan check.
+     - Scan shift simulation through every chain (``tests/scan``); floorplan
+       and scan check.
    * - R9
      - With 300 ps of core insertion and 80 ps on axi_clk, a read of a far
        counter misses the 851 ps between the clocks.
@@ -106,3 +110,34 @@ Findings
      - Every command reaches the core as a pulse of one core cycle, and a
        new parity error wins over a clear in the same cycle.
      - Bench run ``test=parity``; RTL assertion on the command width.
+   * - F1
+     - At 3 decoders the re-slice of a 96-step block takes at least 96
+       cycles, so waiting for the merge's release of the previous block made
+       block latency grow by about 4 to 12 cycles a rotation until the merge
+       stalled.
+     - high
+     - Alternate blocks are stored in opposite word orders, and a word is
+       written once the merge has read the word at its address.
+     - Decoder unit bench at 3 decoders (``tests/unit``); ``make sizes``.
+   * - F2
+     - An encoder with x1' = x1 ^ u2 has states that its subsets never
+       reveal, so a window that starts with equal metrics keeps competing
+       paths two pair differences away at every step.
+     - high
+     - The encoder x2' = x0, x1' = x2 ^ u1, x0' = x1 ^ u2 is observable and
+       reaches four pair differences from step 9 of a stream.
+     - ``tests/cases/start_distance.py`` prints L = 9.
+   * - F3
+     - A burst within the code's radius that puts more than 31 on one
+       sample changes its point bits, which the code does not protect.
+     - medium
+     - The specification's radius caps one sample at 31, and the bench
+       draws bursts within it.
+     - Bench run ``test=restart``; model self-check ``tb/vd_model_check.sv``.
+   * - F4
+     - A write that clears ENABLE flushed the merge after it had read and
+       counted up to 16 symbols, so SYMBOL_COUNT exceeded the symbols sent.
+     - medium
+     - The merge stops reading as soon as the write is seen, before the
+       flush.
+     - Bench runs ``test=enable`` and ``test=axi_reset``.
