@@ -24,6 +24,7 @@ PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(PNR_THREADS)
 # simulation
 SIM_VERSION := $(shell $(SIM) --version 2>/dev/null)
 SIM_RUN = $(SIM) sim
+SIM_GATE_RUN = $(SIM) sim --threads 2 --build-threads 2
 
 # equivalence: WORK_DIR NETLIST STAGES_DIR DECODERS [scan]
 EQUIV_THREADS = 4
