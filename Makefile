@@ -29,7 +29,7 @@ $(STAMPS)/%.sum: FORCE
 	@{ sha256sum $(sort $($*_INPUTS)); echo '$($*_SETTINGS)'; } | sha256sum > $@.next
 	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
 
-.PHONY: all lint bench function sizes synth synth-sizes eqcheck early checks check-slvt check-slvt-layout check-slvt-fails signoff ci clean-synth
+.PHONY: scan-sim xprop all lint bench function sizes synth synth-sizes eqcheck early checks check-slvt check-slvt-layout check-slvt-fails signoff ci clean-synth
 all: synth
 
 # lint
@@ -122,7 +122,14 @@ check-slvt-layout: $(foreach variant,$(FLOW_VARIANTS),build/flow/$(variant)/fina
 check-slvt-fails:
 	! tclsh scripts/slvt_share.tcl tests/cases/slvt_heavy.v
 
-checks: check-slvt check-slvt-fails check-slvt-layout flow-checks
+# scan shift through every chain of the routed netlist, and the four-state run after reset
+scan-sim: $(foreach variant,$(FLOW_VARIANTS),build/flow/$(variant)/final.def)
+	for variant in $(FLOW_VARIANTS); do SIM_RUN='$(SIM_GATE_RUN)' VARIANT=$$variant tests/scan/run || exit 1; done
+
+xprop: $(SYNTH_DIR)/$(TOP).v
+	SIM_RUN='$(SIM_GATE_RUN)' tests/xprop/run
+
+checks: check-slvt check-slvt-fails check-slvt-layout flow-checks scan-sim xprop
 
 # every level from a clean checkout to GDS, then sign-off and the project's own checks
 signoff: synth eqcheck flow-gds
