@@ -44,7 +44,7 @@ function: synth
 	signoff run $(SIGNOFF_CONFIG) --only lock,function --out build/signoff_function
 
 sizes:
-	SIM_RUN='$(SIM_RUN)' tests/sizes/run
+	SIM_RUN='$(SIM_GATE_RUN)' tests/sizes/run
 
 # synthesis
 SYNTH_DIR = build/synth

@@ -251,8 +251,11 @@ the stream is active at the core edge that samples it.
   edge T, eq_valid sampled at T + 3 and later is accepted (when ENABLE is set),
   and the first accepted cycle is step 0. The AXI registers keep their values.
 - AXI reset. axi_rst_n passes a two-stage synchronizer on axi_clk. While it
-  is active, the registers return to their reset values, which clears ENABLE
-  and so disables decoding as above, and the AXI port accepts no transfer.
+  is active, the AXI-domain registers (CONTROL and CLOCK_GATE) return to
+  their reset values, which clears ENABLE and so disables decoding as above,
+  and the AXI port accepts no transfer. The core-domain registers
+  (SYMBOL_COUNT, MARGIN, PARITY_STATUS and PARITY_INJECT) keep their
+  values.
 
 Between two streams the decoder holds no state: a new stream decodes exactly
 as if the block had just left reset.
