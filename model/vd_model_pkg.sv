@@ -325,21 +325,25 @@ package vd_model_pkg;
       end
 
       // step every open window
+      // Window 0 waits until step 24 has arrived and then catches up, as the ACS does.
       foreach (windows[i]) begin
-        if (windows[i].first <= t && t <= windows[i].last && windows[i].first + windows[i].taken == t) begin
+        while (windows[i].first + windows[i].taken <= t && windows[i].first + windows[i].taken <= windows[i].last &&
+               (windows[i].index != 0 || t >= ACQUISITION_STEPS)) begin
           metrics_t next;
           logic [15:0] decisions;
           int step_spread;
           int d;
-          if (!acs_step(windows[i].pm, step, next, decisions)) begin
-            note_error($sformatf("window %0d step %0d: compares contradict", windows[i].index, t));
+          int u;
+          u = windows[i].first + windows[i].taken;
+          if (!acs_step(windows[i].pm, samples[u], next, decisions)) begin
+            note_error($sformatf("window %0d step %0d: compares contradict", windows[i].index, u));
           end
           windows[i].pm = next;
           windows[i].decisions.push_back(decisions);
           windows[i].taken++;
           step_spread = spread(next);
           if (step_spread > SPREAD_BOUND) begin
-            note_error($sformatf("window %0d step %0d: spread %0d", windows[i].index, t, step_spread));
+            note_error($sformatf("window %0d step %0d: spread %0d", windows[i].index, u, step_spread));
           end
           if (step_spread > window_margin[windows[i].index]) begin
             window_margin[windows[i].index] = step_spread;

@@ -100,6 +100,7 @@ package vd_bench_pkg;
     bit output_live;
     longint stream_start_edge;
     longint flush_edge;
+    bit flush_by_write;
     longint last_accept_edge;
     int stream_count;
     noise_t stream_noise;
@@ -144,6 +145,7 @@ package vd_bench_pkg;
     // output trace for the clock-gate comparison
     bit tracing;
     trace_t trace[$];
+    logic [31:0] margin_trace[$];
 
     // axi state
     bit axi_checks;
@@ -251,21 +253,29 @@ package vd_bench_pkg;
 
     function void end_stream(input longint e);
       stream_live = 0;
+      flush_by_write = 0;
       if (!bus.core_rst_n) begin
         flush_edge = core_fall_edge + 3;
       end else if (axi_reset_dropping) begin
         flush_edge = axi_fall_edge + AXI_RESET_FLUSH;
       end else begin
         flush_edge = e;
+        flush_by_write = 1;
       end
     endfunction
 
     // the stream's unsent symbols are dropped
+    // After a write that clears ENABLE every counted word has been sent, so the counts stay exact.
+    // A reset may drop words that were read and counted. The margins keep their bounds, because the
+    // decoders have taken part of the accepted steps and all steps of every block sent.
     function void finish_output();
       int blocks_out;
       blocks_out = out_index / block;
       model.settle_margin(blocks_out);
-      if (out_index < model.decoded.size()) begin
+      if (flush_by_write && out_index % 4 != 0) begin
+        fail($sformatf("stream %0d: flush after symbol %0d, within a counted word", stream_count, out_index));
+      end
+      if (out_index < model.decoded.size() && !flush_by_write) begin
         int d;
         d = (out_index / block) % decoders;
         if (out_index % 4 != 0) begin
@@ -274,9 +284,6 @@ package vd_bench_pkg;
         end
         for (int k = 0; k < decoders; k++) begin
           count_high[k] += 8;
-        end
-        for (int k = 0; k < decoders; k++) begin
-          margin_unknown[k] = 1;
         end
       end
       output_live = 0;

@@ -61,10 +61,16 @@
 
     // input gaps of every length, then the tail of a stream step by step
     task test_gaps();
-      // streams that stop before the first block is complete
+      // streams that stop before the first block is complete, two of them around step 24
+      int short_pairs[$];
       for (int pairs = 1; pairs <= block / 2 + 12; pairs += 5) begin
+        short_pairs.push_back(pairs);
+      end
+      short_pairs.push_back(12);
+      short_pairs.push_back(13);
+      foreach (short_pairs[i]) begin
         start_stream(NOISE_LARGE);
-        feed(FEED_ALWAYS, 100, pairs);
+        feed(FEED_ALWAYS, 100, short_pairs[i]);
         wait_quiet();
         check_all_registers();
         stop_stream();
@@ -241,6 +247,17 @@
       end
       wait_quiet();
       check_all_registers();
+
+      // core-domain registers keep their values across an AXI reset
+      start_stream(NOISE_LARGE);
+      feed(FEED_ALWAYS, 100, 2 * rotation_cycles() + 7);
+      wait_quiet();
+      write_register(ADDRESS_PARITY_INJECT, 32'(random_range(1, (1 << decoders) - 1)));
+      axi_reset_assert();
+      cycles(random_range(4, 30));
+      axi_reset_release();
+      cycles(8);
+      check_all_registers();
     endtask
 
     // ENABLE set and cleared in mid-traffic
@@ -287,6 +304,25 @@
       idle_with_gate(40, pass == 2, 32'h0000_00AA);
       feed(FEED_RANDOM, 30, rotation_cycles());
       wait_quiet();
+
+      // disables in mid-window, each followed at once by reads of every MARGIN
+      margin_trace.delete();
+      for (int episode = 0; episode < 8; episode++) begin
+        stop_stream();
+        start_stream(NOISE_LARGE);
+        feed_mode = FEED_ALWAYS;
+        cycles(rotation_cycles() / 2 + 5 * episode);
+        set_enable(0);
+        feed_mode = FEED_OFF;
+        for (int d = 0; d < decoders; d++) begin
+          logic [31:0] data;
+          logic [1:0] response;
+          read_register(margin_address(d), data, response);
+          check_value(margin_address(d), data, 0);
+          note_read(margin_address(d), data, 0);
+          margin_trace.push_back(data);
+        end
+      end
       tracing = 0;
       check_all_registers();
     endtask
@@ -305,12 +341,14 @@
 
     task test_clock_gate();
       trace_t reference[$];
+      logic [31:0] margin_reference[$];
       logic [31:0] data_seed;
       data_seed = data_state;
       for (int pass = 0; pass < 3; pass++) begin
         clock_gate_pass(pass, data_seed);
         if (pass == 0) begin
           reference = trace;
+          margin_reference = margin_trace;
           if (reference.size() == 0) begin
             fail("no output in the clock-gate run");
           end
@@ -322,6 +360,12 @@
             if (trace[i].offset != reference[i].offset || trace[i].symbols !== reference[i].symbols) begin
               fail($sformatf("pass %0d word %0d at cycle %0d, without gating at cycle %0d", pass, i,
                              trace[i].offset, reference[i].offset));
+            end
+          end
+          foreach (margin_trace[i]) begin
+            if (margin_trace[i] !== margin_reference[i]) begin
+              fail($sformatf("pass %0d MARGIN read %0d after a disable gives %0d, without gating %0d", pass, i,
+                             margin_trace[i], margin_reference[i]));
             end
           end
         end
