@@ -66,19 +66,79 @@ set column [expr {([$core xMax] - [$core xMin]) / double($count)}]
 # multiple of 0.048 um puts every pin on an M4 track
 set pin_grid [expr {round(0.048 * $dbu)}]
 
+# The 128x64 files' supply stripes end 48 nm from their pins. Where an M5 track crosses such a pin
+# within 12 nm of its outer edge, the router reaches the pin by a via there and leaves hundreds of
+# spacing faults against the stripes (seen on the left half of the first 216 um layouts). Each
+# spine therefore moves by whole sites until every such pin has its nearest M5 track either
+# outside the pin or at least pin_track_clearance inside its outer edge.
+foreach {name x_offset x_pitch y_offset y_pitch} $track_table {
+  if {$name eq "M5"} break
+}
+set track_offset [expr {round($x_offset * $dbu)}]
+set track_pitch [expr {round($x_pitch * $dbu)}]
+set track_clearance [expr {round($pin_track_clearance * $dbu)}]
+
+proc modulo {value divisor} {
+  return [expr {(($value % $divisor) + $divisor) % $divisor}]
+}
+
+# west edges face west (R0), east edges face east (MY)
+proc spine_clear {spine west_widths east_widths} {
+  foreach width $west_widths {
+    set edge [expr {$spine - $width}]
+    if {[modulo [expr {$::track_offset - $edge}] $::track_pitch] < $::track_clearance} {
+      return 0
+    }
+  }
+  foreach width $east_widths {
+    set edge [expr {$spine + $width}]
+    if {[modulo [expr {$edge - $::track_offset}] $::track_pitch] < $::track_clearance} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc clear_spine {spine west_widths east_widths} {
+  set site [expr {round($::site_width * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  for {set step 0} {$step <= 16} {incr step} {
+    foreach candidate [list [expr {$spine - $step * $site}] [expr {$spine + $step * $site}]] {
+      if {[spine_clear $candidate $west_widths $east_widths]} {
+        return $candidate
+      }
+    }
+  }
+  error "no spine within 16 sites of $spine gives the macro pins clear M5 tracks"
+}
+
+# widths of the decoder's macros whose pins need clear tracks
+proc stack_widths {decoder} {
+  set widths {}
+  foreach kind {survivor reverse ring} {
+    set master [$::memory($decoder,$kind) getMaster]
+    if {[$master getName] in $::pin_track_masters} {
+      lappend widths [$master getWidth]
+    }
+  }
+  return $widths
+}
+
 set stack {survivor reverse ring}
 foreach decoder $decoders {
   if {$decoder % 2 == 0 && $decoder + 1 < $count} {
     set spine [expr {[$core xMin] + round(($decoder + 1) * $column)}]
     set spine [snap_down $spine $site_dbu]
+    set spine [clear_spine $spine [stack_widths $decoder] [stack_widths [expr {$decoder + 1}]]]
     set orient R0
   } elseif {$decoder % 2 == 1} {
     set spine [expr {[$core xMin] + round($decoder * $column)}]
     set spine [snap_down $spine $site_dbu]
+    set spine [clear_spine $spine [stack_widths [expr {$decoder - 1}]] [stack_widths $decoder]]
     set orient MY
   } else {
     # a last decoder without a partner stands at the core's east edge
     set spine [snap_down [$core xMax] $site_dbu]
+    set spine [clear_spine $spine [stack_widths $decoder] {}]
     set orient R0
   }
 

@@ -11,14 +11,42 @@ set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup $hold]
 
-# a round of repair on extracted parasitics, then the touched nets are routed again
-if {$setup < 0 || $hold < 0} {
+# signal nets at the markers that the detailed route left
+set marked {}
+if {[file exists $build_dir/7_droute.drc.rpt]} {
+  set file [open $build_dir/7_droute.drc.rpt]
+  foreach line [split [read $file] "\n"] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    foreach source $sources {
+      if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
+        lappend marked $name
+      }
+    }
+  }
+  close $file
+}
+set marked [lsort -unique $marked]
+puts "eco: [llength $marked] nets at router markers"
+
+# a round of repair on extracted parasitics, and the nets at markers routed anew
+if {$setup < 0 || $hold < 0 || [llength $marked] > 0} {
   remove_fillers
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  if {$setup < 0 || $hold < 0} {
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+  }
   detailed_placement
+  foreach name $marked {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      set net [[ord::get_db_block] findNet [string map {\\ ""} $name]]
+    }
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   global_route -end_incremental
   lassign [split $signal_layers -] bottom top
   detailed_route -output_drc $build_dir/9_eco.drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \

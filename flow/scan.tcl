@@ -222,6 +222,8 @@ proc stitch_scan_chains {} {
   }
   set chains($::scan_axi_chain) [order_strip $axi_flops $band]
 
+  set table [open $::build_dir/scan_chains.txt w]
+  puts $table "# chain position flop polarity, the value held against the bit shifted in at scan_in"
   for {set chain 0} {$chain < $::scan_chains} {incr chain} {
     set order $chains($chain)
     if {[llength $order] == 0} {
@@ -258,11 +260,20 @@ proc stitch_scan_chains {} {
       [$inst findITerm SI] connect $previous
       set previous [[$inst findITerm QN] getNet]
       if {$previous eq "NULL"} {
-        set previous [new_net "scan_chain_${chain}_[llength $order]_[$inst getId]"]
+        set previous [new_net "scan_chain_${chain}_[$inst getId]"]
         [$inst findITerm QN] connect $previous
       }
     }
     new_buffer "scan_out_buffer_$chain" $previous $out_net [[$out_port getBBox] xMin] [[$block getCoreArea] yMin]
     puts "scan: chain $chain has [llength $order] flops, ends on [[lindex $order end] getName]"
+
+    # each flop shifts out of QN, so the polarity alternates along the chain
+    set position 0
+    foreach inst $order {
+      puts $table [format "%d %d %s %s" $chain $position [$inst getName] [expr {$position % 2 ? "inverted" : "true"}]]
+      incr position
+    }
+    puts $table [format "%d %d scan_out\[%d\] %s" $chain $position $chain [expr {$position % 2 ? "inverted" : "true"}]]
   }
+  close $table
 }

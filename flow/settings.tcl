@@ -5,7 +5,7 @@ set build_dir $::env(FLOW_BUILD)
 set netlist $::env(FLOW_NETLIST)
 set sdc_file $::env(FLOW_SDC)
 set pin_dir flow/pins
-set threads 6
+set threads 8
 set seed 1
 
 # platform
@@ -60,6 +60,8 @@ set macro_halo_pin 1.0
 set macro_halo 0.5
 # the register files' M4 blockage counts as wide metal, which keeps 0.072 um from other metal
 set macro_stack_gap 0.072
+set pin_track_masters {fakeregfile_128x64}
+set pin_track_clearance 0.012
 set hold_strip_width 4.0
 set hold_strip_density 50
 

@@ -1,4 +1,9 @@
-run,variant,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,basis
-synth_d6_aim1,base,synthesis,3,,,,,8543,36123,synthesis estimate; DECODERS=6; aim 1
-synth_d8_aim1,base,synthesis,0,,,,,11385,47754,synthesis estimate; DECODERS=8; aim 1
-synth_d8,base,synthesis,129,,,,,11604,49749,synthesis estimate; DECODERS=8; aim 0.85
+run,variant,die_um,netlist_cells,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_and_macro_area_um2,utilization_pct,decided
+first_pass,base,234.000 x 117.000,49749,9_eco,18.5,0,8.8,0,0,13602,51.1,outline size from the routed area
+first_pass,revised,234.000 x 106.056,49749,9_eco,23.9,0,11.5,0,0,13602,56.2,revised strip of 0.192 um steps
+outline_216_trial,base,216.000 x 108.000,49749,9_eco,16.1,0,11.9,0,582,,59.7,router faults at the 128x64 pins of decoders 0 and 3
+outline_216_trial,revised,216.000 x 98.400,49749,9_eco,11.9,0,10.5,0,594,,65.6,same faults in the revised outline
+strap_clearance_trial,base,216.000 x 108.000,49831,9_eco,15.7,0,12.3,0,1366,,60.1,spines kept off the M5 straps: faults moved to decoders 0 to 3
+pin_track_trial,base,216.000 x 108.000,49831,7_droute,39.0,0,3.4,0,0,,60.1,spines put the 128x64 pins clear of M5 tracks: no faults
+outline_216,base,216.000 x 108.000,49831,9_eco,38.9,0,3.4,0,0,13613,60.1,base layout for sign-off
+outline_216,revised,216.000 x 98.400,49831,9_eco,15.6,0,4.4,0,0,13537,65.9,revised layout for sign-off

@@ -5,7 +5,7 @@ set variant $::env(VARIANT)
 # the outline's utilization, and how far the routed layout may lie from it in points
 set target(base) 60.0
 set target(revised) 66.0
-set tolerance 2.0
+set tolerance 1.0
 
 read_db $::env(CHECK_DB)
 if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
@@ -35,7 +35,7 @@ set core_area [expr {[$core dx] * double([$core dy])}]
 set percent [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "utilization: %d cells %.1f um2, macros %.1f um2, core %.1f um2" $cells \
   [expr {$cell_area / $scale}] [expr {$macro_area / $scale}] [expr {$core_area / $scale}]]
-puts [format "utilization: %.1f%%, target %.0f%% within %.0f points" $percent $target($variant) $tolerance]
+puts [format "utilization: %.1f%%, target %.0f%% within %.1f points" $percent $target($variant) $tolerance]
 if {abs($percent - $target($variant)) > $tolerance} {
   puts "utilization: FAIL"
   exit 1

@@ -1,4 +1,4 @@
-include = "signoff/liskeard_vd.limits.toml"
+include = ["signoff/liskeard_vd.limits.toml", "signoff/$variant.toml"]
 design = "design.json"
 name = "liskeard_vd-$variant"
 related_clocks = [["core_clk", "axi_clk"]]
@@ -74,7 +74,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and the clock gates' test enables are added after synthesis"
 
-# The chip's bump map is not fixed yet. These feed points on the M9 grid stand in for the bumps until it is.
-[power]
-sources.VDD = [["M9", 58.5, 58.5], ["M9", 175.5, 58.5]]
-sources.VSS = [["M9", 117.0, 29.25], ["M9", 117.0, 87.75]]
