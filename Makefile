@@ -94,6 +94,7 @@ eqcheck: build/eqcheck/synth/passed
 
 # place and route
 -include flow/flow.mk
+-include flow/gate.mk
 
 .PHONY: floorplan place route final gds
 floorplan: flow-floorplan
@@ -129,7 +130,7 @@ scan-sim: $(foreach variant,$(FLOW_VARIANTS),build/flow/$(variant)/final.def)
 xprop: $(SYNTH_DIR)/$(TOP).v
 	SIM_RUN='$(SIM_GATE_RUN)' tests/xprop/run
 
-checks: check-slvt check-slvt-fails check-slvt-layout flow-checks scan-sim xprop
+checks: check-slvt check-slvt-fails check-slvt-layout flow-checks flow-checks-fail flow-gate flow-gate-fails scan-sim xprop
 
 # every level from a clean checkout to GDS, then sign-off and the project's own checks
 signoff: synth eqcheck flow-gds
