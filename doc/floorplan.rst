@@ -28,6 +28,11 @@ serve every accepted size.
 Outline
 -------
 
+The RTL was frozen at commit ff2db60, after the testbench, coverage and
+mutants passed on it and the first full pass had closed timing. Both
+outlines are fixed from that freeze. Later RTL changes need a reason from a
+report, a review or a failing test.
+
 The outlines are sized from the routed area of the first full pass
 (``runs/first_pass.rst``), in which the 24 macros take 4,937 um2 and the
 standard cells 8,665 um2 (taps, clock tree and repair buffers included, fill
@@ -40,6 +45,10 @@ outline   die (um)          core (um)         core um2   utilization
 base      216.000 x 108.000 213.840 x 105.840 22,633     60.1%
 revised   216.000 x  98.400 213.840 x  96.120 20,554     66.2%
 ========= ================= ================= ========== =============
+
+The utilization column is the estimate from the first pass's area. The
+routed layouts on these outlines measure 60.1% (base) and 65.9% (revised),
+by ``scripts/utilization`` (``runs/outline_216.rst``).
 
 The base outline is 2:1 with the long side north. The revised outline keeps
 the width and the north edge and gives up a south strip of 9.600 um, which
