@@ -28,11 +28,13 @@ if {[file exists $build_dir/7_droute.drc.rpt]} {
 set marked [lsort -unique $marked]
 puts "eco: [llength $marked] nets at router markers"
 
-# a round of repair on extracted parasitics, and the nets at markers routed anew
-if {$setup < 0 || $hold < 0 || [llength $marked] > 0} {
+# A round of repair on extracted parasitics, and the nets at markers routed anew. Sign-off read
+# hold about 2 ps below the flow's extracted figure, so hold under hold_floor is repaired too.
+set hold_floor 5
+if {$setup < 0 || $hold < $hold_floor || [llength $marked] > 0} {
   remove_fillers
   global_route -start_incremental
-  if {$setup < 0 || $hold < 0} {
+  if {$setup < 0 || $hold < $hold_floor} {
     repair_design
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin

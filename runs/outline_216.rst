@@ -63,3 +63,6 @@ standard cells besides 4,937 um2 of macros::
 
 The clock insertion of axi_clk stays within 6.5 ps of core_clk's at both
 corners in both layouts, and the pins of the two outlines match to 1 nm.
+
+Sign-off of these layouts failed only on static drop (8.9% on base),
+which the denser supply grid of ``runs/supply_grid.rst`` cured.

@@ -5,5 +5,7 @@ outline_216_trial,base,216.000 x 108.000,49749,9_eco,16.1,0,11.9,0,582,,59.7,rou
 outline_216_trial,revised,216.000 x 98.400,49749,9_eco,11.9,0,10.5,0,594,,65.6,same faults in the revised outline
 strap_clearance_trial,base,216.000 x 108.000,49831,9_eco,15.7,0,12.3,0,1366,,60.1,spines kept off the M5 straps: faults moved to decoders 0 to 3
 pin_track_trial,base,216.000 x 108.000,49831,7_droute,39.0,0,3.4,0,0,,60.1,spines put the 128x64 pins clear of M5 tracks: no faults
-outline_216,base,216.000 x 108.000,49831,9_eco,38.9,0,3.4,0,0,13613,60.1,base layout for sign-off
-outline_216,revised,216.000 x 98.400,49831,9_eco,15.6,0,4.4,0,0,13537,65.9,revised layout for sign-off
+outline_216,base,216.000 x 108.000,49831,9_eco,38.9,0,3.4,0,0,13613,60.1,first sign-off: static drop 8.92 and 9.22%
+outline_216,revised,216.000 x 98.400,49831,9_eco,15.6,0,4.4,0,0,13537,65.9,first sign-off: static drop 7.82 and 7.75%
+supply_grid,base,216.000 x 108.000,49831,9_eco,7.4,0,17.0,1,0,13713,60.6,dense grid for the static drop; hold repaired under 5 ps
+supply_grid,revised,216.000 x 98.400,49831,9_eco,16.3,0,9.5,2,0,13589,66.1,dense grid for the static drop
