@@ -69,9 +69,12 @@ the equalizer's pair-major order, and the PCS pins the east part.
 Power grid
 ----------
 
-The grid has the platform's M1 and M2 rails, straps on M5, M6 and M7 that
-the block draws, and the chip's grid on M8 and M9, drawn over the block and
-fed at the chip's bump sites. The bump sites form a checkerboard of the two
+The grid has the platform's M1 and M2 rails, straps on M5 and M6 every
+2.7 um and on M7 every 5.4 um that the block draws, and the chip's grid on
+M8 and M9, pairs of 2 um straps every 6.25 um, drawn over the block and fed
+at the chip's bump sites. The grid is sized for the power that sign-off
+finds, 227 mW at the workload, of which 193 mW are the register files
+(``runs/supply_grid.rst``). The bump sites form a checkerboard of the two
 rails counted from the north-west corner, so that they stay put in both
 outlines, and the flow writes them as the feed points for the drop
 analysis. Static drop is held to 3% of the supply on each rail at the
