@@ -55,3 +55,15 @@ base, new  +7.4 ps      +17.0 ps    60.6%       0
 rev., old  +15.6 ps     +4.4 ps     65.9%       0
 rev., new  +16.3 ps     +9.5 ps     66.1%       0
 ========== ============ =========== =========== ===========
+
+Sign-off of both new layouts passed the drop, routing, decks and timing,
+at 227.5 mW (base) and 226.6 mW (revised)::
+
+    base    drop/VDD pass 1.983 % (at most 3), 13.9 mV at g_column[7].u_decoder.reverse.regfile
+    base    drop/VSS pass 2.0936 % (at most 3), 14.7 mV at g_column[6].u_decoder.reverse.regfile
+    base    figures: ... setup_slack_ns=0.017798 hold_slack_ns=0.016578
+    revised drop/VDD pass 2.0274 % (at most 3), 14.2 mV at g_column[6].u_decoder.reverse.regfile
+    revised drop/VSS pass 1.979 % (at most 3), 13.9 mV at g_column[7].u_decoder.reverse.regfile
+    revised figures: ... setup_slack_ns=0.025406 hold_slack_ns=0.009408
+
+Current density was not judged, since the kit gives no limit for it.
