@@ -95,6 +95,7 @@ eqcheck: build/eqcheck/synth/passed
 # place and route
 -include flow/flow.mk
 -include flow/gate.mk
+-include flow/handoff.mk
 
 .PHONY: floorplan place route final gds
 floorplan: flow-floorplan
@@ -133,7 +134,7 @@ xprop: $(SYNTH_DIR)/$(TOP).v
 checks: check-slvt check-slvt-fails check-slvt-layout flow-checks flow-checks-fail flow-gate flow-gate-fails scan-sim xprop
 
 # every level from a clean checkout to GDS, then sign-off and the project's own checks
-signoff: synth eqcheck flow-gds
+signoff: synth eqcheck flow-gds handoff
 	status=0; \
 	for variant in $(FLOW_VARIANTS); do \
 	  signoff run $(SIGNOFF_CONFIG) -D variant=$$variant || status=1; \
