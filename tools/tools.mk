@@ -17,7 +17,7 @@ SYNTH_RUN = TMPDIR=/tmp $(SYNTH) --run-record $(1)/run.json tools/synth.tcl $(1)
 LINT_RUN = $(SYNTH) lint --top $(TOP) --rules chip $(foreach model,$(LINT_MODELS),--ours $(model)) $(RTL)
 
 # place and route: OpenROAD's command line
-PNR_THREADS = 4
+PNR_THREADS = 8
 PNR_VERSION := $(shell $(PNR) -version 2>/dev/null)
 PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(PNR_THREADS)
 
