@@ -29,4 +29,5 @@ SIM_GATE_RUN = $(SIM) sim --threads 2 --build-threads 2
 # equivalence: WORK_DIR NETLIST STAGES_DIR DECODERS [scan]
 EQUIV_THREADS = 4
 EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null)
-EQUIV_RUN = EQUIV_THREADS=$(EQUIV_THREADS) tools/eqcheck.sh
+EQUIV_SCRIPT = tools/eqcheck.sh
+EQUIV_RUN = EQUIV_THREADS=$(EQUIV_THREADS) $(EQUIV_SCRIPT)
