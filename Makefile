@@ -29,7 +29,7 @@ $(STAMPS)/%.sum: FORCE
 	@{ sha256sum $(sort $($*_INPUTS)); echo '$($*_SETTINGS)'; } | sha256sum > $@.next
 	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
 
-.PHONY: scan-sim xprop all lint bench function sizes synth synth-sizes eqcheck early checks check-slvt check-slvt-layout check-slvt-fails signoff ci clean-synth
+.PHONY: scan-sim xprop all lint bench function sizes synth synth-sizes equivalence early checks check-slvt check-slvt-layout check-slvt-fails signoff ci clean-synth
 all: synth
 
 # lint
@@ -68,29 +68,29 @@ synth-size-%: FORCE
 synth-sizes: $(foreach size,3 4 5 6 7 8,synth-size-$(size))
 
 # equivalence of the synthesized netlist with the RTL
-eqcheck_synth_INPUTS = $(SYNTH_DIR)/$(TOP).v $(RTL) tools/eqcheck.sh
-eqcheck_synth_SETTINGS = DECODERS=$(DECODERS) $(EQUIV_VERSION)
-$(STAMPS)/eqcheck_synth.sum: $(SYNTH_DIR)/$(TOP).v
+equivalence_synth_INPUTS = $(SYNTH_DIR)/$(TOP).v $(RTL) $(EQUIV_SCRIPT)
+equivalence_synth_SETTINGS = DECODERS=$(DECODERS) $(EQUIV_VERSION)
+$(STAMPS)/equivalence_synth.sum: $(SYNTH_DIR)/$(TOP).v
 
-build/eqcheck/synth/passed: $(STAMPS)/eqcheck_synth.sum
-	$(EQUIV_RUN) build/eqcheck/synth $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/stages $(DECODERS) -- $(RTL)
+build/equivalence/synth/passed: $(STAMPS)/equivalence_synth.sum
+	$(EQUIV_RUN) build/equivalence/synth $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/stages $(DECODERS) -- $(RTL)
 	touch $@
 
 # equivalence of the last netlist that the flow wrote, with scan held off
 FLOW_DIR = build/flow/$(VARIANT)
-EQCHECK_STAGE ?= 7_droute
-eqcheck_last_INPUTS = $(FLOW_DIR)/$(EQCHECK_STAGE).odb $(RTL) tools/eqcheck.sh
-eqcheck_last_SETTINGS = VARIANT=$(VARIANT) EQCHECK_STAGE=$(EQCHECK_STAGE) DECODERS=$(DECODERS) $(EQUIV_VERSION) $(PNR_VERSION)
-$(STAMPS)/eqcheck_last.sum: $(FLOW_DIR)/$(EQCHECK_STAGE).odb
+EQUIVALENCE_STAGE ?= 7_droute
+equivalence_last_INPUTS = $(FLOW_DIR)/$(EQUIVALENCE_STAGE).odb $(RTL) $(EQUIV_SCRIPT)
+equivalence_last_SETTINGS = VARIANT=$(VARIANT) EQUIVALENCE_STAGE=$(EQUIVALENCE_STAGE) DECODERS=$(DECODERS) $(EQUIV_VERSION) $(PNR_VERSION)
+$(STAMPS)/equivalence_last.sum: $(FLOW_DIR)/$(EQUIVALENCE_STAGE).odb
 
-build/eqcheck/last_$(VARIANT)/passed: $(STAMPS)/eqcheck_last.sum
+build/equivalence/last_$(VARIANT)/passed: $(STAMPS)/equivalence_last.sum
 	mkdir -p $(@D)
-	printf 'read_db %s\nwrite_verilog %s\n' $(FLOW_DIR)/$(EQCHECK_STAGE).odb $(@D)/netlist.v > $(@D)/write_netlist.tcl
+	printf 'read_db %s\nwrite_verilog %s\n' $(FLOW_DIR)/$(EQUIVALENCE_STAGE).odb $(@D)/netlist.v > $(@D)/write_netlist.tcl
 	$(PNR_RUN) $(@D)/write_netlist.tcl > $(@D)/write_netlist.log 2>&1
 	$(EQUIV_RUN) $(@D) $(@D)/netlist.v $(SYNTH_DIR)/stages $(DECODERS) scan -- $(RTL)
 	touch $@
 
-eqcheck: build/eqcheck/synth/passed
+equivalence: build/equivalence/synth/passed
 
 # place and route
 -include flow/flow.mk
@@ -134,7 +134,7 @@ xprop: $(SYNTH_DIR)/$(TOP).v
 checks: check-slvt check-slvt-fails check-slvt-layout flow-checks flow-checks-fail flow-gate flow-gate-fails scan-sim xprop
 
 # every level from a clean checkout to GDS, then sign-off and the project's own checks
-signoff: synth eqcheck flow-gds handoff
+signoff: synth equivalence flow-gds handoff
 	status=0; \
 	for variant in $(FLOW_VARIANTS); do \
 	  signoff run $(SIGNOFF_CONFIG) -D variant=$$variant || status=1; \
