@@ -67,8 +67,9 @@ Open and noted:
 - The cell count is 35% under the plan at the largest accepted size.
 - The path-metric spread reaches 48 in every stream tried, under the
   specification's bound of 64, so the bound itself is not reached by a test.
-- Four mutants survive. Each changes nothing at eight decoders
-  (`build/signoff/*/mutants/mutants.csv` after a run lists them).
+- Four mutants survive. By reasoning each changes nothing at eight
+  decoders, but sign-off's proof did not decide them, so this is not
+  proved (`mutants/mutants.csv` in a run's folder lists them).
 - The scan shift simulation runs in the four-state simulator; the same
   netlist in Verilator gave wrong chains and was not used.
 - liskeard_vd is one flat level, so no flat timing across a hierarchy is
