@@ -284,6 +284,12 @@ reverse words a block     24   12   8    6    6    6
 Below 24 block steps a window would reach into a fourth block, but each
 block is written only to three decoders, so BLOCK_STEPS never goes below 24.
 
+The block is built at DECODERS = 8, the largest accepted size. The first
+plan's 77,000 cells and 18 macros were estimates for six decoders. The first
+synthesis gave 49,807 cells at eight decoders (about 5,900 a decoder), with
+24 macros, and the specification's cell bound of 100,000 is twice that
+count.
+
 Memories
 --------
 

@@ -1,8 +1,11 @@
+# each outline, fixed at RTL freeze, is a goal of its own file
+include = "signoff/outline_$variant.toml"
 kind = "block"
 kit = "asap7"
 
-# planned about 77,000 synthesized cells; the bound is twice that, since synthesis settings alone move the count by half
-cells = 154000
+# first synthesis: about 50,000 cells at eight decoders, the accepted size nearest the estimate of 77,000;
+# the bound is twice that, since synthesis settings alone move the count by half
+cells = 100000
 
 [limits]
 ir_drop_pct = 3.0
