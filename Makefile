@@ -96,6 +96,7 @@ equivalence: build/equivalence/synth/passed
 -include flow/flow.mk
 -include flow/gate.mk
 -include flow/handoff.mk
+-include tests/mutants/mutants.mk
 
 .PHONY: floorplan place route final gds
 floorplan: flow-floorplan

@@ -7,6 +7,14 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_verilog $netlist
 link_design $design
+if {$from_closed_netlist} {
+  source flow/closed_netlist.tcl
+  remove_physical_cells
+  remove_all_buffers
+  while {[remove_inverter_pairs]} {
+    remove_all_buffers
+  }
+}
 read_constraints
 
 # die and rows

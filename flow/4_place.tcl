@@ -1,21 +1,28 @@
 source flow/load.tcl
 source flow/scan.tcl
+source flow/outline/$variant.tcl
 read_db $build_dir/3_grid.odb
 read_constraints
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# scan flops and test enables
-swap_scan_flops
-connect_test_enables
-free_scan_outputs
+# scan flops and test enables; a closed netlist has its chains already
+if {$from_closed_netlist} {
+  check_closed_chains
+} else {
+  swap_scan_flops
+  connect_test_enables
+  free_scan_outputs
+}
 
 # port buffers
 buffer_ports -inputs -outputs
 
 # global placement, then chains by location
 global_placement -timing_driven -density $place_density -random_seed $seed
-stitch_scan_chains
+if {!$from_closed_netlist} {
+  stitch_scan_chains
+}
 global_connect
 
 # the hold strips have served global placement; the legalizer refuses the taps beneath them

@@ -5,18 +5,24 @@ FLOW_STAGES = 1_floorplan 2_macros 3_grid 4_place 5_cts 6_groute 7_droute 8_fini
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 
-flow_env = VARIANT=$* FLOW_BUILD=build/flow/$* FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC)
+# the revised outline lays out the base's closed netlist, so the base is built first
+flow_netlist_base = $(FLOW_NETLIST)
+flow_netlist_revised = build/flow/base/final.v
+build/flow/base/final.v: build/flow/base/9_eco.odb ;
+
+flow_env = VARIANT=$* FLOW_BUILD=build/flow/$* FLOW_NETLIST=$(flow_netlist_$*) FLOW_SDC=$(FLOW_SDC)
 flow_common = flow/settings.tcl flow/load.tcl flow/outline/base.tcl $(SDC)
 flow_settings = FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) $(PNR_VERSION)
 
 # content stamps: each stage of each variant is redone when its script, the shared settings or the
 # database before it change, whatever the files' dates say
 define flow_variant_stamps
-flow_$(1)_1_floorplan_INPUTS = flow/1_floorplan.tcl flow/outline/$(1).tcl $(wildcard flow/pins/*.pins) \
-  $(FLOW_NETLIST) $(flow_common)
+flow_$(1)_1_floorplan_INPUTS = flow/1_floorplan.tcl flow/closed_netlist.tcl flow/outline/$(1).tcl \
+  $(wildcard flow/pins/*.pins) $(flow_netlist_$(1)) $(flow_common)
 flow_$(1)_2_macros_INPUTS = flow/2_macros.tcl build/flow/$(1)/1_floorplan.odb $(flow_common)
 flow_$(1)_3_grid_INPUTS = flow/3_grid.tcl build/flow/$(1)/2_macros.odb $(flow_common)
-flow_$(1)_4_place_INPUTS = flow/4_place.tcl flow/scan.tcl build/flow/$(1)/3_grid.odb $(flow_common)
+flow_$(1)_4_place_INPUTS = flow/4_place.tcl flow/scan.tcl flow/outline/$(1).tcl build/flow/$(1)/3_grid.odb \
+  $(flow_common)
 flow_$(1)_5_cts_INPUTS = flow/5_cts.tcl build/flow/$(1)/4_place.odb $(flow_common)
 flow_$(1)_6_groute_INPUTS = flow/6_groute.tcl build/flow/$(1)/5_cts.odb $(flow_common)
 flow_$(1)_7_droute_INPUTS = flow/7_droute.tcl build/flow/$(1)/6_groute.odb $(flow_common)
@@ -29,7 +35,7 @@ flow_$(1)_utilization_INPUTS = scripts/utilization.tcl build/flow/$(1)/9_eco.odb
 flow_$(1)_clock_insertion_INPUTS = scripts/clock_insertion.tcl build/flow/$(1)/9_eco.odb $(flow_common)
 flow_$(1)_power_INPUTS = scripts/signoff_power.tcl build/flow/$(1)/power_sources.toml
 
-$(STAMPS)/flow_$(1)_1_floorplan.sum: $(FLOW_NETLIST)
+$(STAMPS)/flow_$(1)_1_floorplan.sum: $(flow_netlist_$(1))
 $(STAMPS)/flow_$(1)_2_macros.sum: build/flow/$(1)/1_floorplan.odb
 $(STAMPS)/flow_$(1)_3_grid.sum: build/flow/$(1)/2_macros.odb
 $(STAMPS)/flow_$(1)_4_place.sum: build/flow/$(1)/3_grid.odb
@@ -106,10 +112,10 @@ doc/layout.png: $(STAMPS)/flow_base_picture.sum
 	  FLOW_STAGE=final FLOW_IMAGE=$@ FLOW_IMAGE_WIDTH=800 $(OPENROAD) -exit -no_init flow/picture.tcl > build/flow/base/picture_doc.log 2>&1
 
 # sign-off's supply feed points for each outline, generated from the grid stage and committed
-signoff/base.toml: $(STAMPS)/flow_base_power.sum
+signoff/power_base.toml: $(STAMPS)/flow_base_power.sum
 	tclsh scripts/signoff_power.tcl base build/flow/base/power_sources.toml $@
 
-signoff/revised.toml: $(STAMPS)/flow_revised_power.sum
+signoff/power_revised.toml: $(STAMPS)/flow_revised_power.sum
 	tclsh scripts/signoff_power.tcl revised build/flow/revised/power_sources.toml $@
 
 # own checks, each seen to fail on a damaged copy by flow-checks-fail
@@ -158,7 +164,7 @@ flow-checks-fail: build/flow/base/4_place.odb build/flow/base/9_eco.odb build/fl
 	  > $(flow_damaged)/compare_pins.log 2>&1
 	grep -q "^compare_pins: FAIL" $(flow_damaged)/compare_pins.log
 	printf '[power]\nsources.VDD = [["M9", 1.0]]\n' > $(flow_damaged)/power_sources.toml
-	! tclsh scripts/signoff_power.tcl base $(flow_damaged)/power_sources.toml $(flow_damaged)/base.toml \
+	! tclsh scripts/signoff_power.tcl base $(flow_damaged)/power_sources.toml $(flow_damaged)/power_base.toml \
 	  > $(flow_damaged)/signoff_power.log 2>&1
 	grep -q "^signoff_power: FAIL" $(flow_damaged)/signoff_power.log
 
@@ -168,7 +174,7 @@ flow-place: $(foreach v,$(FLOW_VARIANTS),build/flow/$(v)/4_place.odb)
 flow-route: $(foreach v,$(FLOW_VARIANTS),build/flow/$(v)/7_droute.odb)
 flow-final: $(foreach v,$(FLOW_VARIANTS),build/flow/$(v)/9_eco.odb)
 flow-gds: $(foreach v,$(FLOW_VARIANTS),build/flow/$(v)/final.gds build/flow/$(v)/layout.png)
-flow-signoff-config: $(foreach v,$(FLOW_VARIANTS),signoff/$(v).toml)
+flow-signoff-config: $(foreach v,$(FLOW_VARIANTS),signoff/power_$(v).toml)
 flow-checks: $(foreach v,$(FLOW_VARIANTS),build/flow/$(v)/check_floorplan.txt build/flow/$(v)/utilization.txt \
   build/flow/$(v)/clock_insertion.txt) build/flow/compare_pins.txt
 

@@ -277,3 +277,26 @@ proc stitch_scan_chains {} {
   }
   close $table
 }
+
+# a closed netlist keeps its chains: every scan port connected, every flop a scan flop on scan_en
+proc check_closed_chains {} {
+  set enable [scan_enable_net]
+  for {set chain 0} {$chain < $::scan_chains} {incr chain} {
+    foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+      set term [[scan_block] findBTerm $port]
+      if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+        error "scan: $port is not connected in the closed netlist"
+      }
+    }
+  }
+  set flops 0
+  foreach inst [[scan_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+    if {![string match SDFH* [$master getName]] || [[$inst findITerm SE] getNet] ne $enable} {
+      error "scan: [$inst getName] is no scan flop on scan_en in the closed netlist"
+    }
+    incr flops
+  }
+  puts "scan: $flops scan flops in the chains of the closed netlist"
+}

@@ -3,3 +3,4 @@ set base_width 216.0
 set base_height 108.0
 set die_width $base_width
 set die_height $base_height
+set from_closed_netlist 0

@@ -4,3 +4,6 @@ source flow/outline/base.tcl
 # pin tracks, so that west pins keep their tracks at the same distance from the north edge
 set strip_steps 50
 set die_height [expr {$base_height - $strip_steps * 0.192}]
+
+# the base's closed netlist, with its scan chains, is laid out again in the revised outline
+set from_closed_netlist 1

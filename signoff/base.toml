@@ -1,0 +1,2 @@
+# the base outline, laid out from the synthesized netlist
+include = "signoff/power_base.toml"
