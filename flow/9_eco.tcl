@@ -28,10 +28,22 @@ if {[file exists $build_dir/7_droute.drc.rpt]} {
 set marked [lsort -unique $marked]
 puts "eco: [llength $marked] nets at router markers"
 
+proc unloaded_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[drives_nothing $inst]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+set unloaded [llength [unloaded_cells]]
+puts "eco: $unloaded cells drive nothing"
+
 # A round of repair on extracted parasitics, and the nets at markers routed anew. Sign-off read
 # hold about 2 ps below the flow's extracted figure, so hold under hold_floor is repaired too.
 set hold_floor 5
-if {$setup < 0 || $hold < $hold_floor || [llength $marked] > 0} {
+if {$setup < 0 || $hold < $hold_floor || [llength $marked] > 0 || $unloaded > 0} {
   remove_fillers
   global_route -start_incremental
   if {$setup < 0 || $hold < $hold_floor} {
@@ -39,6 +51,33 @@ if {$setup < 0 || $hold < $hold_floor || [llength $marked] > 0} {
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
   }
+
+  # cells that drive nothing go, and the nets into them are routed again without the stubs
+  set removed 0
+  for {set cells [unloaded_cells]} {[llength $cells]} {set cells [unloaded_cells]} {
+    foreach inst $cells {
+      puts "eco: [$inst getName] ([[$inst getMaster] getName]) drives nothing and is removed"
+      set outputs {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$iterm isOutputSignal]} {
+          lappend outputs $net
+        } else {
+          lappend marked [$net getName]
+        }
+      }
+      odb::dbInst_destroy $inst
+      foreach net $outputs {
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+          odb::dbNet_destroy $net
+        }
+      }
+      incr removed
+    }
+  }
+  set marked [lsort -unique $marked]
+  puts "eco: $removed cells removed"
   detailed_placement
   foreach name $marked {
     set net [[ord::get_db_block] findNet $name]

@@ -1,7 +1,7 @@
-# the gate on each routed layout, which CI runs after flow-route; it builds nothing itself, and a variant
+# the gate on each final layout, which CI runs after flow-final; it builds nothing itself, and a variant
 # listed under flow_gate in signoff/pending is let through with its reason
 flow_gate_env = VARIANT=$(1) FLOW_BUILD=build/flow/$(1) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
-  CHECK_DB=build/flow/$(1)/7_droute.odb CHECK_EDIT=$(2)
+  CHECK_DB=build/flow/$(1)/9_eco.odb CHECK_EDIT=$(2)
 
 .PHONY: flow-gate flow-gate-fails
 flow-gate:
@@ -19,7 +19,8 @@ flow_gate_damaged = build/flow/damaged
 flow-gate-fails:
 	mkdir -p $(flow_gate_damaged)
 	for case in wire_removed:wiring macro_rotated:macros supply_cut:supply_pins,power_grid_VDD \
-	  drc_marked:router_drc unmatched:unmatched clock_tight:setup,hold; do \
+	  drc_marked:router_drc unmatched:unmatched clock_tight:setup,hold \
+	  cell_unloaded:unloaded; do \
 	  damage=$${case%:*}; \
 	  items=$${case#*:}; \
 	  log=$(flow_gate_damaged)/gate_$$damage.log; \

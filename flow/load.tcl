@@ -65,3 +65,23 @@ proc read_built_constraints {} {
   read_constraints
   set_propagated_clock [all_clocks]
 }
+
+# a cell drives nothing when none of its outputs reaches an input pin or a port
+proc drives_nothing {inst} {
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    incr outputs
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getBTerms]]} {
+      return 0
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        return 0
+      }
+    }
+  }
+  return [expr {$outputs > 0}]
+}

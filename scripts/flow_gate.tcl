@@ -263,9 +263,47 @@ run_item wiring {
   }
 }
 
+# every cell drives something; unused second outputs of multi-output cells, such as a full
+# adder's carry when only its sum is used, are normal and only counted
+run_item unloaded {
+  set cells 0
+  set unloaded {}
+  set partly 0
+  foreach inst [$block getInsts] {
+    set outputs 0
+    set used 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      incr outputs
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr used
+      }
+    }
+    if {$outputs == 0} continue
+    incr cells
+    if {[drives_nothing $inst]} {
+      lappend unloaded "[$inst getName] ([[$inst getMaster] getName])"
+    } elseif {$used < $outputs} {
+      incr partly
+    }
+  }
+  if {$cells == 0} {
+    verdict unloaded 1 "no cells with outputs found"
+  } elseif {[llength $unloaded]} {
+    verdict unloaded 1 "[llength $unloaded] of $cells cells drive nothing: [first_five $unloaded]"
+  } else {
+    verdict unloaded 0 "$cells cells each drive a pin or port; $partly multi-output cells leave an output unused"
+  }
+}
+
 # the router's report holds violation entries only, and is empty when it found none
 run_item router_drc {
+  # the ECO stage's report where it routed again, else the detailed route's
   set report $build_dir/7_droute.drc.rpt
+  if {[file tail $::env(CHECK_DB)] eq "9_eco.odb" && [file exists $build_dir/9_eco.drc.rpt]} {
+    set report $build_dir/9_eco.drc.rpt
+  }
   if {![file readable $report]} {
     verdict router_drc 1 "$report is missing"
   } else {
