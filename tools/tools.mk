@@ -20,6 +20,8 @@ LINT_RUN = $(SYNTH) lint --top $(TOP) --rules chip $(foreach model,$(LINT_MODELS
 PNR_THREADS = 8
 PNR_VERSION := $(shell $(PNR) -version 2>/dev/null)
 PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(PNR_THREADS)
+# the router's setting that holds a closed netlist's logic, sourced by the flow's stages
+PNR_KEEP_LOGIC = tools/keep_logic.tcl
 
 # simulation
 SIM_VERSION := $(shell $(SIM) --version 2>/dev/null)
