@@ -50,7 +50,13 @@ The utilization column is the estimate from the first pass's area. The
 routed layouts on these outlines measure 60.1% (base) and 65.9% (revised),
 by ``scripts/utilization`` (``runs/outline_216.rst``).
 
-The base outline is 2:1 with the long side north. The revised outline keeps
+The base outline is 2:1 with the long side north. The revised layout is
+built from the base's closed netlist, the netlist that the base's ECO stage
+writes, with its scan chains in the base's order. Its floorplan stage takes
+out the taps, fill and decap cells, every buffer and every inverter pair,
+and placement, the clock tree, routing and the ECO stage are then redone, so
+the two layouts differ only in sizing and buffering. Sign-off's frozen check
+proves the revised logic equal to the base's final layout. The revised outline keeps
 the width and the north edge and gives up a south strip of 9.600 um, which
 is 50 steps of 0.192 um, the common pitch of the M4 and M6 pin tracks. West
 pins therefore stay on their tracks at the same distance from the north-west

@@ -1,5 +1,4 @@
 source flow/load.tcl
-source flow/outline/$variant.tcl
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -14,6 +13,7 @@ if {$from_closed_netlist} {
   while {[remove_inverter_pairs]} {
     remove_all_buffers
   }
+  keep_closed_logic
 }
 read_constraints
 

@@ -1,7 +1,7 @@
 source flow/load.tcl
 source flow/scan.tcl
-source flow/outline/$variant.tcl
 read_db $build_dir/3_grid.odb
+keep_closed_logic
 read_constraints
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -1,5 +1,6 @@
 source flow/load.tcl
 read_db $build_dir/8_finish.odb
+keep_closed_logic
 read_built_constraints
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -10,8 +10,9 @@ flow_netlist_base = $(FLOW_NETLIST)
 flow_netlist_revised = build/flow/base/final.v
 build/flow/base/final.v: build/flow/base/9_eco.odb ;
 
-flow_env = VARIANT=$* FLOW_BUILD=build/flow/$* FLOW_NETLIST=$(flow_netlist_$*) FLOW_SDC=$(FLOW_SDC)
-flow_common = flow/settings.tcl flow/load.tcl flow/outline/base.tcl $(SDC)
+flow_env = VARIANT=$* FLOW_BUILD=build/flow/$* FLOW_NETLIST=$(flow_netlist_$*) FLOW_SDC=$(FLOW_SDC) \
+  FLOW_KEEP_LOGIC=$(PNR_KEEP_LOGIC)
+flow_common = flow/settings.tcl flow/load.tcl flow/outline/base.tcl $(SDC) $(PNR_KEEP_LOGIC)
 flow_settings = FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) $(PNR_VERSION)
 
 # content stamps: each stage of each variant is redone when its script, the shared settings or the

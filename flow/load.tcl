@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/outline/$variant.tcl
 set_thread_count $threads
 
 # libraries
@@ -84,4 +85,11 @@ proc drives_nothing {inst} {
     }
   }
   return [expr {$outputs > 0}]
+}
+
+# a closed netlist keeps its logic, so that repair only sizes and buffers
+proc keep_closed_logic {} {
+  if {$::from_closed_netlist} {
+    source $::env(FLOW_KEEP_LOGIC)
+  }
 }
