@@ -132,7 +132,8 @@ scan-sim: $(foreach variant,$(FLOW_VARIANTS),build/flow/$(variant)/final.def)
 xprop: $(SYNTH_DIR)/$(TOP).v
 	SIM_RUN='$(SIM_GATE_RUN)' tests/xprop/run
 
-checks: check-slvt check-slvt-fails check-slvt-layout flow-checks flow-checks-fail flow-gate flow-gate-fails scan-sim xprop
+checks: check-slvt check-slvt-fails check-slvt-layout flow-checks flow-checks-fail flow-gate flow-gate-fails scan-sim xprop \
+  handoff-fails
 
 # every level from a clean checkout to GDS, then sign-off and the project's own checks
 signoff: synth equivalence flow-gds handoff

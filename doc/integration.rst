@@ -5,7 +5,8 @@ liskeard-vd is placed four times on the quad-port PHY, once per port, between
 the port's equalizer to the north and its crosstalk canceller to the south.
 This page lists what the chip must provide and what it can rely on. Ports,
 registers and pin order are in :doc:`interface`, the outline and grid in
-:doc:`floorplan`.
+:doc:`floorplan`. Everything below holds for both outlines unless a table
+gives the two apart.
 
 Clocks
 ------
@@ -39,6 +40,27 @@ each clock must run for at least three of its cycles after a release before
 the block is used. The two resets are independent: the core reset keeps the
 register contents, and the AXI reset clears ENABLE, which stops decoding.
 
+The chip brings the block up in this order.
+
+==== ================================================ =====================================
+step action                                           until
+==== ================================================ =====================================
+1    run core_clk and axi_clk with core_rst_n and     at least 3 cycles of each clock
+     axi_rst_n low
+2    release both resets, in either order             at least 3 cycles of each clock
+3    write CONTROL with ENABLE set                    the write handshake completes at
+                                                      core edge T
+4    send samples with eq_valid                       eq_valid sampled at T + 3 is step 0
+==== ================================================ =====================================
+
+If core_rst_n rises before core edge T', the core-domain registers answer
+SLVERR to every transfer whose address handshake completes before T' + 3.
+A core reset alone, in mid-stream, drops the stream and clears the counters,
+margin monitors and parity status. ENABLE stays set, so eq_valid sampled at
+T' + 3 and later is accepted again from step 0. An AXI reset alone clears
+CONTROL and CLOCK_GATE, which flushes the stream as a write that clears
+ENABLE does, and leaves the core-domain registers as they were.
+
 Port timing
 -----------
 
@@ -60,25 +82,170 @@ Power
 
 The block has one supply pair, VDD and VSS, at 0.63 V in the slow corner
 that sets timing. Signals use M1 to M7. The block draws its own straps up to
-M7 and the chip's grid on M8 and M9 over its area, connected at the bump
-sites that the flow writes for sign-off. The static drop inside the block is
-held to 3% of the supply on each rail, so the chip's own drop from its bumps
-to these feed points must be budgeted on top of that.
+M7 and the chip's grid on M8 and M9 over its area, pairs of 2 um straps
+every 6.25 um.
+
+The chip's bumps stand on a checkerboard of the two rails with a pitch of
+25 um, counted from the north-west corner of the die, so the bumps keep
+their place over the block in both outlines. The columns lie at x = 4.5 um
+and every 25 um east of it, and the first row lies 8.5 um below the north
+edge. Each bump feeds the nearest M9 strap of its rail at five points, 4 um
+apart, over the 16 um of its pad, 90 points a rail. The points are listed in
+each outline's sign-off configuration, which the hand-off carries.
+
+========= ====== ============================ ==================================
+outline   rail   bump rows, y (um)            bump columns, x (um)
+========= ====== ============================ ==================================
+base      VDD    99.5, 49.5                   4.5, 54.5, 104.5, 154.5, 204.5
+base      VDD    74.5, 24.5                   29.5, 79.5, 129.5, 179.5
+base      VSS    99.5, 49.5                   29.5, 79.5, 129.5, 179.5
+base      VSS    74.5, 24.5                   4.5, 54.5, 104.5, 154.5, 204.5
+revised   VDD    89.9, 39.9                   4.5, 54.5, 104.5, 154.5, 204.5
+revised   VDD    64.9, 14.9                   29.5, 79.5, 129.5, 179.5
+revised   VSS    89.9, 39.9                   29.5, 79.5, 129.5, 179.5
+revised   VSS    64.9, 14.9                   4.5, 54.5, 104.5, 154.5, 204.5
+========= ====== ============================ ==================================
+
+Coordinates count from the south-west corner of each outline's die. The
+feed strap lies 1.5 um east of a VDD bump and 1.5 um west of a VSS bump.
+
+The specification allows a static drop of 3% of the supply on each rail,
+and the drops of the block and the chip add. The block's own drop from the
+feed points, measured by the sign-off runs liskeard_vd-base and
+liskeard_vd-revised (run record "Sign-off of both outlines"), leaves the
+chip the rest:
+
+========= ====== ============= ============ ======================
+outline   rail   block drop    block drop   left to the chip
+========= ====== ============= ============ ======================
+base      VDD    1.98%         13.9 mV      1.02% (7.1 mV)
+base      VSS    2.09%         14.7 mV      0.91% (6.4 mV)
+revised   VDD    2.03%         14.2 mV      0.97% (6.8 mV)
+revised   VSS    1.98%         13.9 mV      1.02% (7.2 mV)
+========= ====== ============= ============ ======================
+
+The chip's drop from its supply to the feed points must therefore stay
+under 0.91% on base and 0.97% on revised, on the worse rail. These figures
+are estimates, because 193 of the block's 227 mW come from the register
+files, whose power comes in part from their typical-only Liberty view.
 
 Scan
 ----
 
-Eight chains are stitched by location. Chains 0 to 6 are clocked by core_clk
-and chain 7 by axi_clk, so no chain crosses a clock. The scan flops have only
-an inverted output, so a chain may invert its data, and the tester must allow
-for the polarity that the scan report gives for each chain.
+Eight chains are stitched by location, and the revised outline keeps the
+chains of the base's netlist. Chains 0 to 6 are clocked by core_clk and
+chain 7 by axi_clk, so no chain crosses a clock.
+
+====== ========== ======= ========================
+chain  clock      flops   scan_out against scan_in
+====== ========== ======= ========================
+0      core_clk   1372    true
+1      core_clk   1371    inverted
+2      core_clk   1372    true
+3      core_clk   1372    true
+4      core_clk   1372    true
+5      core_clk   1371    inverted
+6      core_clk   1372    true
+7      axi_clk    107     inverted
+====== ========== ======= ========================
+
+Each scan flop shifts out of its inverted output, so the polarity
+alternates along a chain. The flop at position 0 holds the bit shifted in at scan_in,
+the flop at position 1 its complement, and so on, and scan_out inverts when
+the chain has an odd number of flops. The placement stage writes the chain
+table, and the hand-off carries it as ``scan_chains.txt``: one line for each
+position of each chain, with the chain, the position, the flop and its
+polarity, and a last line for the chain's scan_out port.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of each outline into
+``build/handoff/base/`` and ``build/handoff/revised/``. Each view is read
+back once in a session of its own before ``views.sha256`` lists it, and a
+view that fails to read stops the build. ``make handoff-fails`` damages a
+copy of each base view and requires every read-back to fail on it.
+
+=========================== ============= ========================================== ==========================
+file                        mode, corner  built by                                   register files
+=========================== ============= ========================================== ==========================
+liskeard_vd.odb             all           the ECO stage, the routed database         
+liskeard_vd.def             all           the ECO stage, from the same database      
+liskeard_vd.gds             all           the DEF streamed by KLayout with the       empty cells, no layout
+                                          library layouts (``flow/gds.py``)
+liskeard_vd.lef             all           write_abstract_lef on the routed database
+liskeard_vd.v               all           write_verilog without fill, decap and taps
+liskeard_vd.spef            all           extract_parasitics with the platform's
+                                          rules
+liskeard_vd_func.sdc        functional    write_sdc after constraints/func.sdc and   10% derate, see below
+                                          the common constraints on the database
+liskeard_vd_shift.sdc       scan shift    write_sdc after constraints/shift.sdc      10% derate, see below
+                                          and the common constraints
+liskeard_vd_SS.lib          functional,   write_timing_model on the extracted        minimum period only
+                            SS            layout, one session a corner
+liskeard_vd_TT.lib          functional,   as above                                   minimum period only
+                            TT
+liskeard_vd_FF.lib          functional,   as above                                   minimum period only
+                            FF
+scan_chains.txt             scan shift    the placement stage of the base outline
+pins/\*.pins                all           ``flow/pins/`` as in the tree
+signoff/\*.toml             all           the outline's sign-off configuration as
+                                          in the tree, with every file it includes
+signoff/includes.txt        all           which configuration includes which
+=========================== ============= ========================================== ==========================
+
+The database is in the router's own format, which OpenROAD cannot read, so
+other tools take the DEF. The SDC files name the ports and the leaf pins of
+the routed netlist. They
+set the port budgets with reference to a register clock pin near the mean
+arrival, since the tree is built, and they drive every input with BUFx4 from
+the slow library. The timing models are written from a copy of the
+functional constraints without that driving cell, because the model would
+count it into every arc from a port. The corners are SS at 0.63 V and
+100 C, TT at 0.70 V and 25 C, and FF at 0.77 V and 0 C.
+
+The register files (fakeregfile_128x64, fakeregfile_64x64 and
+fakeregfile_32x46) have a typical Liberty view only, which every corner
+uses. The common constraints derate their cell delays to 0.90 early and
+1.10 late in place of the 5% that covers on-chip variation elsewhere. Every
+figure for a path that starts or ends at a register file is therefore an
+estimate at all three corners: the block's internal slack, flat timing of
+the netlist and SPEF at the chip, and the minimum period of each clock in
+the timing models. No timed path runs between a port and a register file
+(found on the base netlist with its SPEF at SS), so the models' port arcs do
+not rest on those views.
+
+The read-backs compare each view with figures that the writing session
+takes from the routed database.
+
+=========================== =================================================================
+view                        read back by
+=========================== =================================================================
+database                    the router, against the database's instances, nets, wired nets,
+                            ports and die
+DEF                         OpenROAD with the platform's LEF, against the same figures
+LEF                         OpenROAD with the technology LEF: outline, ports and directions,
+                            supply pins, and each edge's pins in the order of its pin file
+Liberty, each corner        the timer: pins and directions against the LEF, a clock arc to
+                            every output, and a setup check on every input that drives a
+                            cell; then the clock-to-output falls from SS to TT to FF
+netlist                     OpenROAD, linked with the platform's cell and macro views at SS,
+                            with no unresolved cell and the database's cell count
+SPEF                        the timer on the linked netlist: every net with a driver and a
+                            load annotated, the nets without a wire counted
+SDC, each mode              the timer on the linked netlist, with no warning
+chain table                 the netlist: each entry shifts from the one before it through
+                            buffers and pairs of inverters, and every scan flop is listed
+GDS                         the DEF streamed again and compared cell by cell, on every layer
+sign-off configuration      each file parsed, with every include present
+=========================== =================================================================
 
 Outlines
 --------
 
-Two outlines are delivered, both built from the same netlist. The revised
-outline keeps the width and the north edge and gives up a full-width strip at
-the south for the grown crosstalk canceller. North and west pins keep their
-positions relative to the north-west corner, and south pins keep their order
-and x positions, so either outline fits the same top-level routing to the
-neighbours.
+Two outlines are delivered. The revised outline is laid out from the base's
+closed netlist. It keeps the width and the north edge and gives up a
+full-width strip at the south for the grown crosstalk canceller. North and
+west pins keep their positions relative to the north-west corner, and south
+pins keep their order and x positions, so either outline fits the same
+top-level routing to the neighbours.

@@ -1,42 +1,152 @@
 HANDOFF_CORNERS = SS TT FF
-HANDOFF_VIEWS = $(TOP).gds $(TOP).lef $(TOP).v $(TOP).spef $(TOP).sdc $(foreach code,$(HANDOFF_CORNERS),$(TOP)_$(code).lib)
+HANDOFF_MODES = func shift
+HANDOFF_THREADS = 4
+PYTHON_EXE ?= python3
+
+handoff_scripts = flow/handoff.mk flow/handoff.tcl flow/handoff_check.tcl flow/handoff_gds.py flow/handoff_config.py \
+  flow/gds.py
+
+# The revised outline keeps the chains of the base's closed netlist, and with them the base's chain table.
+handoff_scan_table = $(firstword $(wildcard build/flow/$(1)/scan_chains.txt) build/flow/base/scan_chains.txt)
 
 define handoff_variant_stamps
-handoff_$(1)_INPUTS = flow/handoff.tcl flow/handoff_check.tcl build/flow/$(1)/9_eco.odb build/flow/$(1)/final.gds \
+handoff_$(1)_INPUTS = $(handoff_scripts) build/flow/$(1)/9_eco.odb build/flow/$(1)/final.def \
+  build/flow/$(1)/final.gds $(call handoff_scan_table,$(1)) $(wildcard flow/pins/*.pins) $(wildcard signoff/*.toml) \
   $(flow_common)
-handoff_$(1)_SETTINGS = VARIANT=$(1) HANDOFF_CORNERS=$(HANDOFF_CORNERS) $(flow_settings)
+handoff_$(1)_SETTINGS = VARIANT=$(1) HANDOFF_CORNERS=$(HANDOFF_CORNERS) HANDOFF_THREADS=$(HANDOFF_THREADS) $(flow_settings)
 $(STAMPS)/handoff_$(1).sum: build/flow/$(1)/9_eco.odb build/flow/$(1)/final.gds
 endef
 $(foreach variant,$(FLOW_VARIANTS),$(eval $(call handoff_variant_stamps,$(variant))))
 
-handoff_env = $(flow_env) HANDOFF_DIR=build/handoff/$*
+handoff_dir = build/handoff/$*
+handoff_work = build/handoff_work/$*
+handoff_env = $(flow_env) HANDOFF_DIR=$(handoff_dir) HANDOFF_WORK=$(handoff_work)
+handoff_check = $(OPENROAD) -no_init -no_splash -exit -threads $(HANDOFF_THREADS) flow/handoff_check.tcl
+handoff_pins = $(addprefix pins/,$(notdir $(wildcard flow/pins/*.pins)))
+
+# NAME COMMAND FILES: one read-back in a session of its own; once it passes, FILES count as read back
+handoff_read_back = log=$(handoff_work)/check_$(1).log; \
+  { $(2); } > $$log 2>&1 || { grep -E "FAIL|ERROR|Error" $$log | head -20; exit 1; }; \
+  ! grep -E "^\[ERROR|^Error" $$log || exit 1; \
+  grep -E "^handoff_(check|gds|config): " $$log | sed "s/^/$* /"; \
+  printf '%s\n' $(3) >> $(handoff_work)/read_back.txt
 
 # The timing views are written from a copy of the constraints without set_driving_cell, because the
 # timing model counts the input driver into every arc from a port.
 build/handoff/%/views.sha256: $(STAMPS)/handoff_%.sum
-	rm -rf build/handoff/$*
-	mkdir -p build/handoff/$*/model_sdc
+	rm -rf $(handoff_dir) $(handoff_work)
+	mkdir -p $(handoff_dir)/pins $(handoff_work)/model_sdc
 	grep -q "^set_driving_cell" constraints/common.sdc
-	sed "/^set_driving_cell/d" constraints/common.sdc > build/handoff/$*/model_sdc/common.sdc
-	cp $(FLOW_SDC) build/handoff/$*/model_sdc/
-	! grep -q "set_driving_cell" build/handoff/$*/model_sdc/*.sdc
-	$(handoff_env) $(PNR_RUN) flow/handoff.tcl > build/handoff/$*/views.log 2>&1 \
-	  || (tail -20 build/handoff/$*/views.log; exit 1)
-	for code in $(HANDOFF_CORNERS); do \
-	  $(handoff_env) HANDOFF_CORNER=$$code HANDOFF_SDC=build/handoff/$*/model_sdc/$(notdir $(FLOW_SDC)) \
-	    $(PNR_RUN) flow/handoff.tcl > build/handoff/$*/model_$$code.log 2>&1 \
-	    || { tail -20 build/handoff/$*/model_$$code.log; exit 1; }; \
-	done
-	cp build/flow/$*/final.gds build/handoff/$*/$(TOP).gds
-	for check in views netlist; do \
-	  $(handoff_env) HANDOFF_CHECK=$$check $(OPENROAD) -no_init -no_splash -exit -threads $(PNR_THREADS) \
-	    flow/handoff_check.tcl > build/handoff/$*/check_$$check.log 2>&1 \
-	    || { grep -E "FAIL|ERROR|Error" build/handoff/$*/check_$$check.log; exit 1; }; \
-	  ! grep -E "^\[ERROR|^Error" build/handoff/$*/check_$$check.log || exit 1; \
-	  grep "^handoff_check:" build/handoff/$*/check_$$check.log | sed "s/^/$* /"; \
-	done
-	cmp -s build/flow/$*/final.gds build/handoff/$*/$(TOP).gds
-	cd build/handoff/$* && sha256sum $(HANDOFF_VIEWS) > views.sha256.next && mv views.sha256.next views.sha256
+	sed "/^set_driving_cell/d" constraints/common.sdc > $(handoff_work)/model_sdc/common.sdc
+	cp $(FLOW_SDC) $(handoff_work)/model_sdc/
+	! grep -q "set_driving_cell" $(handoff_work)/model_sdc/*.sdc
 
-.PHONY: handoff
+# views from a copy of the routed database, so that all of them come from the same one
+	cp build/flow/$*/9_eco.odb $(handoff_dir)/$(TOP).odb
+	cp build/flow/$*/final.def $(handoff_dir)/$(TOP).def
+	cp build/flow/$*/final.gds $(handoff_dir)/$(TOP).gds
+	for step in views shift $(HANDOFF_CORNERS); do \
+	  $(handoff_env) HANDOFF_STEP=$$step HANDOFF_SDC=$(handoff_work)/model_sdc/$(notdir $(FLOW_SDC)) \
+	    $(PNR_RUN) flow/handoff.tcl > $(handoff_work)/write_$$step.log 2>&1 \
+	    || { tail -20 $(handoff_work)/write_$$step.log; exit 1; }; \
+	  grep "^handoff: " $(handoff_work)/write_$$step.log | sed "s/^/$* /"; \
+	done
+	cp flow/pins/*.pins $(handoff_dir)/pins/
+	cp $(call handoff_scan_table,$*) $(handoff_dir)/scan_chains.txt
+	$(PYTHON_EXE) flow/handoff_config.py copy $* $(handoff_dir) | sed "s/^/$* /"
+
+# each view read back in a session of its own
+	$(call handoff_read_back,odb,$(handoff_env) HANDOFF_CHECK=odb HANDOFF_VIEW=$(handoff_dir)/$(TOP).odb \
+	  $(PNR_RUN) flow/handoff_check.tcl,$(TOP).odb)
+	$(call handoff_read_back,def,$(handoff_env) HANDOFF_CHECK=def HANDOFF_VIEW=$(handoff_dir)/$(TOP).def \
+	  $(handoff_check),$(TOP).def)
+	$(call handoff_read_back,lef,$(handoff_env) HANDOFF_CHECK=lef HANDOFF_VIEW=$(handoff_dir)/$(TOP).lef \
+	  $(handoff_check),$(TOP).lef $(handoff_pins))
+	$(foreach code,$(HANDOFF_CORNERS),$(call handoff_read_back,lib_$(code),$(handoff_env) HANDOFF_CHECK=lib \
+	  HANDOFF_CORNER=$(code) HANDOFF_VIEW=$(handoff_dir)/$(TOP)_$(code).lib $(handoff_check),$(TOP)_$(code).lib);)
+	$(call handoff_read_back,corners,$(handoff_env) HANDOFF_CHECK=corners \
+	  HANDOFF_VIEW="$(foreach code,SS TT FF,$(handoff_dir)/$(TOP)_$(code).lib)" $(handoff_check),)
+	$(call handoff_read_back,netlist,$(handoff_env) HANDOFF_CHECK=netlist HANDOFF_VIEW=$(handoff_dir)/$(TOP).v \
+	  $(handoff_check),$(TOP).v)
+	$(call handoff_read_back,scan,$(handoff_env) HANDOFF_CHECK=scan HANDOFF_VIEW=$(handoff_dir)/scan_chains.txt \
+	  $(handoff_check),scan_chains.txt)
+	$(call handoff_read_back,spef,$(handoff_env) HANDOFF_CHECK=spef HANDOFF_VIEW=$(handoff_dir)/$(TOP).spef \
+	  $(handoff_check),$(TOP).spef)
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_read_back,sdc_$(mode),$(handoff_env) HANDOFF_CHECK=sdc \
+	  HANDOFF_VIEW=$(handoff_dir)/$(TOP)_$(mode).sdc $(handoff_check),$(TOP)_$(mode).sdc);)
+	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(handoff_dir)/$(TOP).def -rd out=$(handoff_work)/restreamed.gds \
+	  -rd platform=$(FLOW_HOME)/platforms/asap7 > $(handoff_work)/restream.log 2>&1 \
+	  || { tail -20 $(handoff_work)/restream.log; exit 1; }
+	$(call handoff_read_back,gds,$(PYTHON_EXE) flow/handoff_gds.py $(handoff_dir)/$(TOP).gds \
+	  $(handoff_work)/restreamed.gds $(TOP),$(TOP).gds)
+	$(call handoff_read_back,config,$(PYTHON_EXE) flow/handoff_config.py check $* $(handoff_dir),\
+	  $$(sed "s/:.*//" $(handoff_dir)/signoff/includes.txt) signoff/includes.txt)
+
+# every file handed over, once each has been read back
+	cd $(handoff_dir) && find . -type f | sed "s|^\./||" | sort > $(CURDIR)/$(handoff_work)/handed.txt
+	grep -v "^$$" $(handoff_work)/read_back.txt | sort -u > $(handoff_work)/read_back_sorted.txt
+	diff $(handoff_work)/handed.txt $(handoff_work)/read_back_sorted.txt \
+	  || { echo "handoff: the files above were not read back, or are missing"; exit 1; }
+	cd $(handoff_dir) && sha256sum $$(cat $(CURDIR)/$(handoff_work)/handed.txt) > views.sha256.next \
+	  && mv views.sha256.next views.sha256
+	echo "$* handoff: $$(wc -l < $(handoff_dir)/views.sha256) files in $(handoff_dir)/views.sha256"
+
+.PHONY: handoff handoff-fails
 handoff: $(foreach variant,$(FLOW_VARIANTS),build/handoff/$(variant)/views.sha256)
+
+# each read-back must fail on a damaged copy of the base outline's view
+handoff_damaged = build/handoff_work/damaged
+handoff_base_env = VARIANT=base FLOW_BUILD=build/flow/base FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
+  HANDOFF_DIR=build/handoff/base HANDOFF_WORK=build/handoff_work/base
+handoff_base = build/handoff/base/$(TOP)
+
+# NAME COMMAND: the read-back must end in its own failure
+handoff_must_fail = log=$(handoff_damaged)/$(1).log; \
+  if { $(2); } > $$log 2>&1; then echo "handoff-fails: $(1) passed"; exit 1; fi; \
+  grep -E "^handoff_(check|gds|config): FAIL " $$log | head -3 | sed "s/^/$(1): /"; \
+  grep -qE "^handoff_(check|gds|config): FAIL " $$log || { echo "handoff-fails: $(1) failed without a finding"; \
+    tail -5 $$log; exit 1; }
+
+handoff-fails: build/handoff/base/views.sha256
+	rm -rf $(handoff_damaged)
+	mkdir -p $(handoff_damaged)
+	VARIANT=base DAMAGE_SOURCE=$(handoff_base).odb DAMAGE_TARGET=$(handoff_damaged)/$(TOP).odb \
+	  $(PNR_RUN) tests/cases/handoff_odb_cell_removed.tcl > $(handoff_damaged)/damage_odb.log 2>&1
+	$(call handoff_must_fail,odb,$(handoff_base_env) HANDOFF_CHECK=odb HANDOFF_VIEW=$(handoff_damaged)/$(TOP).odb \
+	  $(PNR_RUN) flow/handoff_check.tcl)
+	$(PYTHON_EXE) tests/cases/handoff_def_cell_removed.py $(handoff_base).def $(handoff_damaged)/$(TOP).def
+	$(call handoff_must_fail,def,$(handoff_base_env) HANDOFF_CHECK=def HANDOFF_VIEW=$(handoff_damaged)/$(TOP).def \
+	  $(handoff_check))
+	$(PYTHON_EXE) tests/cases/handoff_lef_pin_removed.py $(handoff_base).lef $(handoff_damaged)/$(TOP).lef
+	$(call handoff_must_fail,lef,$(handoff_base_env) HANDOFF_CHECK=lef HANDOFF_VIEW=$(handoff_damaged)/$(TOP).lef \
+	  $(handoff_check))
+	$(PYTHON_EXE) tests/cases/handoff_pins_swapped.py build/handoff/base/pins $(handoff_damaged)/pins
+	$(call handoff_must_fail,pins,$(handoff_base_env) HANDOFF_CHECK=lef HANDOFF_VIEW=$(handoff_base).lef \
+	  HANDOFF_PINS=$(handoff_damaged)/pins $(handoff_check))
+	$(PYTHON_EXE) tests/cases/handoff_lib_pin_removed.py $(handoff_base)_SS.lib $(handoff_damaged)/$(TOP)_SS.lib
+	$(call handoff_must_fail,lib,$(handoff_base_env) HANDOFF_CHECK=lib HANDOFF_CORNER=SS \
+	  HANDOFF_VIEW=$(handoff_damaged)/$(TOP)_SS.lib $(handoff_check))
+	$(PYTHON_EXE) tests/cases/handoff_lib_corner_copied.py $(handoff_base)_SS.lib $(handoff_damaged)/$(TOP)_FF.lib
+	$(call handoff_must_fail,corners,$(handoff_base_env) HANDOFF_CHECK=corners \
+	  HANDOFF_VIEW="$(handoff_base)_SS.lib $(handoff_base)_TT.lib $(handoff_damaged)/$(TOP)_FF.lib" $(handoff_check))
+	$(PYTHON_EXE) tests/cases/handoff_netlist_cell_unknown.py $(handoff_base).v $(handoff_damaged)/$(TOP).v
+	$(call handoff_must_fail,netlist,$(handoff_base_env) HANDOFF_CHECK=netlist \
+	  HANDOFF_VIEW=$(handoff_damaged)/$(TOP).v $(handoff_check))
+	$(PYTHON_EXE) tests/cases/handoff_scan_swapped.py build/handoff/base/scan_chains.txt $(handoff_damaged)/scan_chains.txt
+	$(call handoff_must_fail,scan,$(handoff_base_env) HANDOFF_CHECK=scan \
+	  HANDOFF_VIEW=$(handoff_damaged)/scan_chains.txt $(handoff_check))
+	$(PYTHON_EXE) tests/cases/handoff_spef_net_removed.py $(handoff_base).spef $(handoff_damaged)/$(TOP).spef
+	$(call handoff_must_fail,spef,$(handoff_base_env) HANDOFF_CHECK=spef \
+	  HANDOFF_VIEW=$(handoff_damaged)/$(TOP).spef $(handoff_check))
+	for mode in $(HANDOFF_MODES); do \
+	  $(PYTHON_EXE) tests/cases/handoff_sdc_port_renamed.py $(handoff_base)_$$mode.sdc \
+	    $(handoff_damaged)/$(TOP)_$$mode.sdc || exit 1; \
+	  $(call handoff_must_fail,sdc_$$mode,$(handoff_base_env) HANDOFF_CHECK=sdc \
+	    HANDOFF_VIEW=$(handoff_damaged)/$(TOP)_$$mode.sdc $(handoff_check)); \
+	done
+	$(PYTHON_EXE) tests/cases/handoff_gds_shape_removed.py $(handoff_base).gds $(handoff_damaged)/$(TOP).gds
+	$(call handoff_must_fail,gds,$(PYTHON_EXE) flow/handoff_gds.py $(handoff_damaged)/$(TOP).gds \
+	  build/handoff_work/base/restreamed.gds $(TOP))
+	$(PYTHON_EXE) tests/cases/handoff_config_include_removed.py build/handoff/base $(handoff_damaged)/config
+	$(call handoff_must_fail,config,$(PYTHON_EXE) flow/handoff_config.py check base $(handoff_damaged)/config)
+	echo "handoff-fails: every read-back failed on its damaged view"
