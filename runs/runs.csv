@@ -9,3 +9,6 @@ outline_216,base,216.000 x 108.000,49831,9_eco,38.9,0,3.4,0,0,13613,60.1,first s
 outline_216,revised,216.000 x 98.400,49831,9_eco,15.6,0,4.4,0,0,13537,65.9,first sign-off: static drop 7.82 and 7.75%
 supply_grid,base,216.000 x 108.000,49831,9_eco,7.4,0,17.0,1,0,13713,60.6,dense grid for the static drop; hold repaired under 5 ps
 supply_grid,revised,216.000 x 98.400,49831,9_eco,16.3,0,9.5,2,0,13589,66.1,dense grid for the static drop
+relayout_logic_free,revised,216.000 x 98.400,49807,9_eco,8.4,0,12.2,0,0,,66.0,from the base's closed netlist; frozen logic failed on 1557 rebuilt cones
+relayout,revised,216.000 x 98.400,49807,9_eco,27.2,0,12.7,0,0,13348,65.5,from the base's closed netlist with its logic kept; frozen passed
+relayout,base,216.000 x 108.000,49807,9_eco,7.4,0,17.0,1,0,13597,60.6,unloaded cells removed in the ECO stage

@@ -1,6 +1,6 @@
 name,figure,value
 liskeard_vd-base,bench_symbols_per_cycle,2
-liskeard_vd-base,cell_area_um2,8660.49
+liskeard_vd-base,cell_area_um2,8659.86
 liskeard_vd-base,core_area_um2,22632.8
 liskeard_vd-base,die_area_um2,23328
 liskeard_vd-base,excepted_endpoints,8
@@ -12,18 +12,18 @@ liskeard_vd-base,power_mw,227.498
 liskeard_vd-base,setup_slack_ns,0.017798
 liskeard_vd-base,synth_cells,49807
 liskeard_vd-base,timed_endpoints,43492
-liskeard_vd-base,wire_length_um,288193
+liskeard_vd-base,wire_length_um,288191
 liskeard_vd-revised,bench_symbols_per_cycle,2
-liskeard_vd-revised,cell_area_um2,8542.77
+liskeard_vd-revised,cell_area_um2,8411.06
 liskeard_vd-revised,core_area_um2,20554.3
 liskeard_vd-revised,die_area_um2,21254.4
 liskeard_vd-revised,excepted_endpoints,8
 liskeard_vd-revised,exceptions,6
-liskeard_vd-revised,hold_slack_ns,0.009408
+liskeard_vd-revised,hold_slack_ns,0.011907
 liskeard_vd-revised,max_delays_ns,0.851
 liskeard_vd-revised,period_ns,0.851
-liskeard_vd-revised,power_mw,226.565
-liskeard_vd-revised,setup_slack_ns,0.025406
+liskeard_vd-revised,power_mw,226.106
+liskeard_vd-revised,setup_slack_ns,0.032898
 liskeard_vd-revised,synth_cells,49807
 liskeard_vd-revised,timed_endpoints,43492
-liskeard_vd-revised,wire_length_um,291920
+liskeard_vd-revised,wire_length_um,288540
