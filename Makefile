@@ -29,7 +29,7 @@ $(STAMPS)/%.sum: FORCE
 	@{ sha256sum $(sort $($*_INPUTS)); echo '$($*_SETTINGS)'; } | sha256sum > $@.next
 	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
 
-.PHONY: scan-sim xprop all lint bench function sizes synth synth-sizes equivalence early checks check-slvt check-slvt-layout check-slvt-fails signoff ci clean-synth
+.PHONY: scan-sim xprop all lint bench function sizes synth synth-sizes equivalence early checks check-slvt check-slvt-layout check-slvt-fails signoff release ci clean-synth
 all: synth
 
 # lint
@@ -142,6 +142,14 @@ signoff: synth equivalence flow-gds handoff
 	  signoff run $(SIGNOFF_CONFIG) -D variant=$$variant || status=1; \
 	done; \
 	$(MAKE) checks || status=1; \
+	exit $$status
+
+# sign-off's release bars for each outline, on what make signoff built
+release:
+	status=0; \
+	for variant in $(FLOW_VARIANTS); do \
+	  signoff run $(SIGNOFF_CONFIG) -D variant=$$variant --release --out build/signoff_release/$$variant || status=1; \
+	done; \
 	exit $$status
 
 ci:
