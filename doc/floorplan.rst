@@ -47,8 +47,10 @@ revised   216.000 x  98.400 213.840 x  96.120 20,554     66.2%
 ========= ================= ================= ========== =============
 
 The utilization column is the estimate from the first pass's area. The
-routed layouts on these outlines measure 60.1% (base) and 65.9% (revised),
-by ``scripts/utilization`` (``runs/outline_216.rst``).
+signed-off layouts, built from the tree of commit 8f7161a, measure 60.6%
+(base) and 65.5% (revised) by ``scripts/utilization``, with static drops of
+2.09% and 2.03% on the worse rail and setup slacks of +17.8 ps and +32.9 ps
+in sign-off (``runs/signoff.rst``, ``runs/relayout.rst``).
 
 The base outline is 2:1 with the long side north. The revised layout is
 built from the base's closed netlist, the netlist that the base's ECO stage

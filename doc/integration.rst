@@ -112,8 +112,8 @@ feed strap lies 1.5 um east of a VDD bump and 1.5 um west of a VSS bump.
 The specification allows a static drop of 3% of the supply on each rail,
 and the drops of the block and the chip add. The block's own drop from the
 feed points, measured by the sign-off runs liskeard_vd-base and
-liskeard_vd-revised (run record "Sign-off of both outlines"), leaves the
-chip the rest:
+liskeard_vd-revised on the layouts built from commit 8f7161a (run record
+"Sign-off of both outlines"), leaves the chip the rest:
 
 ========= ====== ============= ============ ======================
 outline   rail   block drop    block drop   left to the chip
