@@ -26,9 +26,13 @@ Findings
        modulo compare.
      - high
      - Pair metrics are halved, which bounds the step spread at 32, the path
-       spread at 64 and compared sums at 96 (specification, Metric bound).
-     - Bench run ``test=margin``; RTL assertion on the spread in every step;
-       MARGIN register against the model.
+       spread at 64 and compared sums at 96. Bounds kept by every step give
+       48 as the largest path spread of any input, and 80 for compared sums
+       (specification, Metric bound).
+     - Bench run ``test=margin``, whose D0 stream at every window start takes
+       MARGIN to 48 on every decoder; every MARGIN read at most 48;
+       ``tests/cases/spread_bound.py``; RTL assertion on the spread in every
+       step; MARGIN register against the model.
    * - R2
      - A block index taken from a free-running pair count breaks at the
        count's wrap, since no binary width is a multiple of the rotation.

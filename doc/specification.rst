@@ -175,6 +175,23 @@ step, and the margin monitor reports the spread seen.
 The spread of a step is the largest ``(pm[j] - pm[m]) mod 256`` over the
 states j, where m is the state with the least path metric after the step.
 
+The bound of 64 is not reached. Write D for the 8 x 8 bounds on
+``pm[j] - pm[i]``, which are zero before a window's first step. A step from
+metrics within D gives new bounds directly, because ``pm'[i]`` equals one of
+its candidates and ``pm'[j]`` is at most each of its own, and taking the
+largest over every branch-metric vector that four samples can give keeps the
+bounds valid for any input. Only ``mB - mA`` of each pair changes the
+differences of the branch metrics, so 33 values a pair and 504,897 vectors
+cover every input. Taken from zero, the bounds settle after seven steps and
+every later step keeps them. They are 32 between two states of one half
+(states 0 to 3, or 4 to 7) and 48 between the halves, so the spread of any
+input is at most 48 and compared candidates differ by at most 80. Over the
+first six steps of a window the spread is at most 32. A noiseless D0 stream
+with every sample at -16 reaches 48 at the seventh step of every window, and
+no input reaches it sooner. The search is ``tests/cases/spread_bound.py``.
+The bench run ``test=margin`` sends this stream at the start of every window
+and expects MARGIN to read 48 on every decoder.
+
 Traceback and re-slice
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -22,7 +22,14 @@ package vd_bench_pkg;
     localparam int AXI_TIMEOUT = 200;
 
     typedef enum int {FEED_OFF, FEED_ALWAYS, FEED_RANDOM} feed_t;
-    typedef enum int {NOISE_NONE, NOISE_SMALL, NOISE_LARGE, NOISE_BURST, NOISE_START, NOISE_START_BURST, NOISE_CONSTANT} noise_t;
+    typedef enum int {NOISE_NONE, NOISE_SMALL, NOISE_LARGE, NOISE_BURST, NOISE_START, NOISE_START_BURST, NOISE_CONSTANT,
+                      NOISE_SPREAD} noise_t;
+
+    // largest path-metric spread of any input, first reached at step 7 of a window by D0 on level -1
+    // at every pair (specification, Metric bound; tests/cases/spread_bound.py)
+    localparam int SPREAD_MAXIMUM = 48;
+    localparam int SPREAD_STEPS = 7;
+    localparam step_samples_t SPREAD_SAMPLES = {4{-8'sd16}};
 
     typedef struct {
       logic [1:0] bresp;
@@ -212,7 +219,7 @@ package vd_bench_pkg;
         burst_noise[i] = 0;
       end
       case (stream_noise)
-        NOISE_LARGE, NOISE_CONSTANT: check_from = -1;
+        NOISE_LARGE, NOISE_CONSTANT, NOISE_SPREAD: check_from = -1;
         NOISE_START: begin
           check_from = START_STEPS;
           encoder_state[0] = 1'b0;
@@ -289,6 +296,14 @@ package vd_bench_pkg;
       output_live = 0;
     endfunction
 
+    // steps since the latest window start at or before step t
+    function int window_offset(input int t);
+      if (t + ACQUISITION_STEPS < block) begin
+        return t;
+      end
+      return (t + ACQUISITION_STEPS) % block;
+    endfunction
+
     function step_samples_t next_step(output symbol_t symbol);
       step_samples_t samples;
       int t;
@@ -300,6 +315,9 @@ package vd_bench_pkg;
       if (stream_noise == NOISE_CONSTANT) begin
         return constant_samples;
       end
+      if (stream_noise == NOISE_SPREAD && window_offset(t) < SPREAD_STEPS) begin
+        return SPREAD_SAMPLES;
+      end
       samples = symbol_samples(encoder_state, symbol);
       encoder_state = encoder_next(encoder_state, symbol);
       for (int i = 0; i < 4; i++) begin
@@ -308,7 +326,7 @@ package vd_bench_pkg;
         y = sample_at(samples, i);
         n = 0;
         case (stream_noise)
-          NOISE_SMALL: n = data_range(-15, 15);
+          NOISE_SMALL, NOISE_SPREAD: n = data_range(-15, 15);
           NOISE_LARGE: n = (data32() % 8 == 0) ? data_range(-128, 127) : data_range(-40, 40);
           NOISE_BURST, NOISE_START_BURST: begin
             if (t >= burst_step && t < burst_step + 3) begin
@@ -796,8 +814,8 @@ package vd_bench_pkg;
       end else if (word[11:8] == 4'h1 && word[3:2] == 2'd1) begin
         int d;
         d = int'(word[7:4]);
-        if (data > 32'(SPREAD_BOUND)) begin
-          fail($sformatf("MARGIN %0d reads %0d", d, data));
+        if (data > 32'(SPREAD_MAXIMUM)) begin
+          fail($sformatf("MARGIN %0d reads %0d, above the largest spread of any input", d, data));
         end
         if (!margin_unknown[d]) begin
           if (data > 32'(model.margin_high[d]) || (quiet && data < 32'(model.margin_low[d]))) begin

@@ -128,6 +128,24 @@
       feed(FEED_ALWAYS, 100, rotation_cycles() * 4);
       wait_quiet();
       check_all_registers();
+      stop_stream();
+
+      // the largest spread at the start of every window, coded symbols with small noise between
+      start_stream(NOISE_SPREAD);
+      feed(FEED_ALWAYS, 100, rotation_cycles() * 3);
+      wait_quiet();
+      for (int d = 0; d < decoders; d++) begin
+        logic [31:0] data;
+        logic [1:0] response;
+        read_register(margin_address(d), data, response);
+        check_value(margin_address(d), data, 1);
+        note_read(margin_address(d), data, 1);
+        $display("BENCH largest spread: MARGIN %0d reads %0d", d, data);
+        if (data !== 32'(SPREAD_MAXIMUM)) begin
+          fail($sformatf("MARGIN %0d reads %0d after the largest-spread stream, expected %0d", d, data, SPREAD_MAXIMUM));
+        end
+      end
+      check_all_registers();
     endtask
 
     // core reset alone in mid-traffic, with accesses around both of its ends
