@@ -29,7 +29,7 @@ $(STAMPS)/%.sum: FORCE
 	@{ sha256sum $(sort $($*_INPUTS)); echo '$($*_SETTINGS)'; } | sha256sum > $@.next
 	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
 
-.PHONY: scan-sim xprop all lint bench function sizes synth synth-sizes equivalence early checks check-slvt check-slvt-layout check-slvt-fails signoff release ci clean-synth
+.PHONY: spread-bound scan-sim xprop all lint bench function sizes synth synth-sizes equivalence early checks check-slvt check-slvt-layout check-slvt-fails signoff release ci clean-synth
 all: synth
 
 # lint
@@ -129,11 +129,16 @@ check-slvt-fails:
 scan-sim: $(foreach variant,$(FLOW_VARIANTS),build/flow/$(variant)/final.def)
 	for variant in $(FLOW_VARIANTS); do SIM_RUN='$(SIM_GATE_RUN)' VARIANT=$$variant tests/scan/run || exit 1; done
 
+# the largest path-metric spread that any input gives, and that it fails with unhalved metrics
+spread-bound:
+	python3 tests/cases/spread_bound.py | tail -1
+	! python3 tests/cases/spread_bound.py --unhalved > build/spread_unhalved.log 2>&1
+
 xprop: $(SYNTH_DIR)/$(TOP).v
 	SIM_RUN='$(SIM_GATE_RUN)' tests/xprop/run
 
 checks: check-slvt check-slvt-fails check-slvt-layout flow-checks flow-checks-fail flow-gate flow-gate-fails scan-sim xprop \
-  handoff-fails
+  handoff-fails mutant-proofs spread-bound
 
 # every level from a clean checkout to GDS, then sign-off and the project's own checks
 signoff: synth equivalence flow-gds handoff

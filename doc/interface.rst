@@ -126,7 +126,8 @@ Register rules
   clear. Once the input has stopped, these are all accepted steps of every
   window that the decoder has started, except that window 0 of a stream is
   started only once step 24 of the stream has arrived. MARGIN never exceeds
-  64, and after a clear it reads 0 until the decoder's next step.
+  48 (the specification derives the bound), and after a clear it reads 0
+  until the decoder's next step.
 - Core-domain writes (PARITY_STATUS, PARITY_INJECT, SYMBOL_COUNT, MARGIN)
   and the clears by RC reads reach the core as a command of exactly one core
   cycle, however long the AXI transfer lasts.
