@@ -13,30 +13,34 @@ the south.
 
 ## Targets and results
 
-The figures below come from the sign-off runs recorded in
-`runs/signoff.csv` on the tree of commit fe1737a, on layouts built from the
-RTL frozen at ff2db60 and the flow of b8c1e5e (`runs/signoff.rst`). Setup is at the slow corner
-(SS, 5% OCV, 10% on the typical-only register files), hold at the fast one.
+The figures below come from the whole sign-off runs recorded in
+`runs/signoff.csv`, on layouts built by make from the tree of commit
+8f7161a (RTL frozen at ff2db60; `runs/signoff.rst`, `runs/relayout.rst`).
+Setup is at the slow corner (SS, 5% OCV, 10% on the typical-only register
+files), hold at the fast one.
 
 | target | specification | base | revised |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks) | SIGNOFF PASS (28 checks) |
-| core clock | 851 ps | setup +17.8 ps, hold +16.6 ps | setup +25.4 ps, hold +9.4 ps |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks) | SIGNOFF PASS (29 checks, frozen included) |
+| core clock | 851 ps | setup +17.8 ps, hold +16.6 ps | setup +32.9 ps, hold +11.9 ps |
 | AXI clock | 1702 ps, synchronous | in the same runs | in the same runs |
 | throughput | 2 symbols a cycle | 2.00 (bench workload) | same RTL |
 | uncertainty | setup 25 ps core, 50 ps AXI, hold 8 ps | as specified, plus 20 ps pin skew between the clocks | same |
-| port budgets | eq 340 ps in, pcs 425 ps out, AXI 850 ps | met; port skew 7.9 ps | met; port skew 11.1 ps |
-| outline | 2:1, long side north | 216.000 x 108.000 um | 216.000 x 98.400 um (9.600 um strip) |
-| utilization | 60% base, 66% revised | 60.6% | 66.1% |
+| port budgets | eq 340 ps in, pcs 425 ps out, AXI 850 ps | met; port skew 7.9 ps | met; port skew 9.6 ps |
+| outline | 2:1, long side north; die area goal | 216.000 x 108.000 um, 23,328 um2 | 216.000 x 98.400 um (9.600 um strip), 21,254.4 um2 |
+| utilization | 60% base, 66% revised | 60.6% | 65.5% |
 | routing layers | signals M1 to M7, grid on M8 and M9 | M2 to M7, 0 router violations | same |
-| SLVT share | at most 35% of cells | 4.5% | 4.9% |
+| SLVT share | at most 35% of cells | 4.5% | 4.5% |
 | static IR drop | at most 3% per rail | 2.09% | 2.03% |
-| cells | about 77,000 | 49,807 synthesized (DECODERS = 8) | same netlist |
-| SRAM macros | 18 at 6 decoders | 24 at 8 decoders | same |
+| cells | at most 100,000 synthesized | 49,807 (DECODERS = 8) | the base's closed netlist |
+| SRAM macros | one ring, survivor and reverse file per decoder | 24 at 8 decoders | same |
+| frozen netlist | revised equal to base, pins kept | reference | logic and pin order: 0 changes |
 | pins | north and west from the north-west corner, south x kept | reference | equal to 1 nm (`scripts/compare_pins`) |
 
-The design is 35% short of the planned cell count at the largest accepted
-decoder count (`runs/synthesis.rst`); it was neither padded nor shrunk.
+The requirements' 77,000 cells and 18 macros were estimates for six
+decoders. The first synthesis gave 49,807 cells at eight decoders, the
+largest accepted size (`runs/synthesis.rst`), and the specification's
+bound is twice that; nothing was padded or cut.
 Sign-off puts the workload's power at 227 mW, of which 193 mW are the
 register files: their Liberty gives 6.3 mW each and sign-off adds the
 specified 2.5, 1.5 or 0.8 mW on top. The grid is sized for that figure
@@ -48,37 +52,51 @@ only, so paths through them and their power are estimates.
 
 Closed:
 
-- Both outlines pass every sign-off check, each from a whole run of the
-  installed `signoff` command, and the project's own checks pass: scan shift
-  through all eight chains, the four-state run after reset, utilization,
-  clock insertion (axi_clk within 20 ps of core_clk), floorplan and scan
-  targets, the routed-layout gate, the SLVT share, and the pin comparison
-  between the outlines. Each own check fails on its damaged input.
+- Both outlines pass every sign-off check in whole runs of the installed
+  `signoff` command, the goals on each outline's die area included. The
+  revised layout is built from the base's closed netlist, with the base's
+  scan chains, and sign-off's frozen check proves its logic and pin order
+  equal to the base's final layout.
+- The project's own checks pass on both outlines: scan shift through all
+  eight chains (the revised netlist against the base's chain table), the
+  four-state run after reset, utilization, clock insertion (axi_clk within
+  20 ps of core_clk), floorplan and scan targets, the routed-layout gate
+  (which now fails on a cell that drives nothing), the SLVT share, the pin
+  comparison, the hand-off read-backs, the spread bound and the mutant
+  proofs. Each fails on its damaged input.
 - The bench passes its twelve runs, with 98.5% line and 98.4% branch
   coverage and 28 of 30 (18 of 20 control) mutants caught. The RTL matches
   the reference model at every DECODERS from 3 to 8.
-- Both layouts are proved equal to the RTL, and so to each other, by
-  sign-off's equivalence checks and by the flow's own equivalence run.
-- The RTL is frozen at ff2db60 and both outlines are fixed
-  (`doc/floorplan.rst`).
+- The largest path-metric spread that any input gives is 48
+  (`tests/cases/spread_bound.py`, specification, Metric bound), and the
+  bench drives every decoder's MARGIN to exactly 48.
+- `make handoff` writes and reads back every view of both outlines
+  (`doc/integration.rst`).
 
 Open and noted:
 
-- The cell count is 35% under the plan at the largest accepted size.
-- The path-metric spread reaches 48 in every stream tried, under the
-  specification's bound of 64, so the bound itself is not reached by a test.
-- Four mutants survive. By reasoning each changes nothing at eight
-  decoders, but sign-off's proof did not decide them, so this is not
-  proved (`mutants/mutants.csv` in a run's folder lists them).
+- Four mutants survive sign-off's mutant check, since no input shows them
+  at eight decoders. The equivalence run proves mutant 5 (the branch
+  metric's top index) equal to the design. On mutants 19 (a read of word 25
+  that would also clear word 29's flag), 92 (the margin select reloaded on
+  every AXI edge) and 102 (an inverted hold register of the branch metric)
+  it gave no answer, because each is harmless only in states reachable from
+  reset; property proofs from reset (`make mutant-proofs`) show that they
+  never change a value the design reads, but they are not an equivalence
+  proof of the whole design.
+- The RTL keeps its assertion on the spread bound of 64, above the derived
+  48.
 - The scan shift simulation runs in the four-state simulator; the same
   netlist in Verilator gave wrong chains and was not used.
+- The fast corner's Liberty set mixes two releases (`tools/README.rst`);
+  the platform holds no other.
 - liskeard_vd is one flat level, so no flat timing across a hierarchy is
   needed and none is run.
 
 ## Building
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`),
-OpenROAD, KLayout, Python 3, Tcl, the installed sign-off command `signoff`,
+OpenROAD, KLayout, Python 3 with NumPy, Tcl, SymbiYosys, the installed sign-off command `signoff`,
 and the synthesis, layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst). `.ci/run` installs the Debian packages
 it needs.
@@ -90,15 +108,20 @@ it needs.
 | `make synth` | synthesis at full size, with the SLVT share |
 | `make flow-gds` | both outlines from floorplan to GDS |
 | `make checks` | the project's own checks, each with the damaged input that must fail it |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` for both outlines and the own checks |
+| `make handoff` | the hand-off views of both outlines, each read back |
+| `make signoff` | every level from a clean checkout to GDS and the hand-off views, then `signoff run` for both outlines and the own checks |
+| `make release` | `signoff run --release` for both outlines, after `make signoff` |
 | `.ci/run` | what CI runs on every landing |
 
 Every stage saves its database under `build/` and is redone only when the
-content of its inputs changes. `make handoff` writes the hand-off views of
-each outline to `build/handoff/VARIANT/` (GDS, abstract LEF, SS, TT and FF
-Liberty, netlist, SPEF and SDC) beside the routed databases in
-`build/flow/VARIANT/`. The constraints are in `constraints/`, the pin orders
-in `flow/pins/` and the sign-off configurations in `signoff/`.
+content of its inputs changes. The revised outline is laid out from the
+base's final netlist, so make builds the base first. `make handoff` writes
+the hand-off views of each outline to `build/handoff/VARIANT/` (routed
+database and DEF, GDS, abstract LEF, SS, TT and FF Liberty, netlist, SPEF,
+an SDC for each mode, the chain table, pin orders and sign-off
+configuration, listed in `views.sha256`). The constraints are in
+`constraints/`, the pin orders in `flow/pins/` and the sign-off
+configurations in `signoff/`.
 
 ## Where things are
 
