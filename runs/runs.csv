@@ -12,3 +12,5 @@ supply_grid,revised,216.000 x 98.400,49831,9_eco,16.3,0,9.5,2,0,13589,66.1,dense
 relayout_logic_free,revised,216.000 x 98.400,49807,9_eco,8.4,0,12.2,0,0,,66.0,from the base's closed netlist; frozen logic failed on 1557 rebuilt cones
 relayout,revised,216.000 x 98.400,49807,9_eco,27.2,0,12.7,0,0,13348,65.5,from the base's closed netlist with its logic kept; frozen passed
 relayout,base,216.000 x 108.000,49807,9_eco,7.4,0,17.0,1,0,13597,60.6,unloaded cells removed in the ECO stage
+release_1.0,base,216.000 x 108.000,49807,9_eco,7.4,0,17.0,1,0,13597,60.6,clean build of c706659: SIGNOFF PASS and --release PASS
+release_1.0,revised,216.000 x 98.400,49807,9_eco,27.2,0,12.7,0,0,13348,65.5,clean build of c706659: SIGNOFF PASS and --release PASS

@@ -15,7 +15,9 @@ the south.
 
 The figures below come from the whole sign-off runs recorded in
 `runs/signoff.csv`, on layouts built by make from the tree of commit
-8f7161a (RTL frozen at ff2db60; `runs/signoff.rst`, `runs/relayout.rst`).
+8f7161a (RTL frozen at ff2db60; `runs/signoff.rst`, `runs/relayout.rst`),
+and the release run of commit c706659 from a clean checkout repeated each of
+them (`runs/release.rst`).
 Setup is at the slow corner (SS, 5% OCV, 10% on the typical-only register
 files), hold at the fast one.
 
@@ -47,6 +49,28 @@ specified 2.5, 1.5 or 0.8 mW on top. The grid is sized for that figure
 (`runs/supply_grid.rst`), so the drop would be lower at the specified
 macro powers alone. The register files' timing and power views are typical
 only, so paths through them and their power are estimates.
+
+## Release 1.0
+
+Release 1.0 is commit c706659. From a fresh clone of it with an empty build
+folder, `make signoff` rebuilt both outlines from the RTL to GDS, ECO stages
+and hand-off views included, and gave SIGNOFF PASS for base (29 checks) and
+revised (30 checks, frozen included), with every own check passing, in 54
+minutes; `make release` (`signoff run --release`) then passed for both
+outlines (`runs/release.rst`). The figures repeated the recorded ones
+exactly.
+
+Signed off: both outlines at every target below, from the clean build.
+Open, with figures: three of the four surviving mutants rest on property
+proofs from reset rather than on an equivalence proof, the RTL's spread
+assertion stands at 64 against a derived largest spread of 48, and every
+figure through the register files rests on their typical-only views (see
+Status).
+
+To rebuild: clone, link `build/` to an empty folder, and run `make signoff`
+and then `make release`. The tools each step needs are in
+[tools/README.rst](tools/README.rst); sign-off is the installed `signoff`
+command (1.6d).
 
 ## Status
 
