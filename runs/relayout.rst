@@ -53,6 +53,25 @@ Against the base's final layout, the frozen check counted 6,170 cells
 added, 9,704 removed, 7,000 resized and 51,906 moved, and 68,974 nets
 rerouted, in the run with the logic kept.
 
+Cells that drive nothing
+------------------------
+
+The base layout kept repair buffers whose outputs reached no pin. The ECO
+stage now removes every cell whose outputs all drive nothing, repeatedly,
+and routes the nets into them again. On the base it removed eight BUFx2
+repair buffers and then the TIELO cell that had fed only them::
+
+    eco: 8 cells drive nothing
+    eco: _093431_ (BUFx2_ASAP7_75t_L) drives nothing and is removed
+    ...
+    eco: _093428_ (TIELOx1_ASAP7_75t_L) drives nothing and is removed
+    eco: 9 cells removed
+
+The revised layout had none. The routed-layout gate now fails on such a
+cell (a damaged copy with one added buffer fails it). Multi-output cells
+with one output unused, such as a full adder whose carry is not read, are
+normal: the gate counts them (201 on each outline) and lets them pass.
+
 Sign-off
 --------
 
