@@ -33,3 +33,5 @@ EQUIV_THREADS = 4
 EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null)
 EQUIV_SCRIPT = tools/eqcheck.sh
 EQUIV_RUN = EQUIV_THREADS=$(EQUIV_THREADS) $(EQUIV_SCRIPT)
+# the router's netlist update, sourced by the ECO's netlist stage
+PNR_NETLIST_UPDATE = tools/update_netlist.tcl
