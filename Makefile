@@ -97,6 +97,9 @@ equivalence: build/equivalence/synth/passed
 -include flow/gate.mk
 -include flow/handoff.mk
 -include tests/mutants/mutants.mk
+-include eco/eco.mk
+-include eco/bench.mk
+-include eco/patch.mk
 
 .PHONY: floorplan place route final gds
 floorplan: flow-floorplan

@@ -1,0 +1,129 @@
+# Release 1.1 is an ECO on the routed 1.0 databases. rtl/, tb/ and the flow keep the frozen 1.0
+# design, so that make rebuilds its databases; the change stands in the patches of eco/1_1/, which
+# are applied to a copy of the sources in build/eco/src.
+ECO_DIR = build/eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_PATCHES = $(sort $(wildcard eco/1_1/*.patch))
+ECO_TREE = rtl model tb tests design.json
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
+
+# patched sources
+eco_src_INPUTS = $(shell find $(ECO_TREE) -type f -not -name '*.pyc') $(ECO_PATCHES) eco/eco.mk
+$(ECO_SRC)/ready: $(STAMPS)/eco_src.sum
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_TREE) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 < $$patch || exit 1; done
+	touch $@
+
+$(ECO_RTL): $(ECO_SRC)/ready ;
+
+# the design file that sign-off reads from the project's root, with the copy's paths
+$(ECO_DIR)/design.json: $(ECO_SRC)/ready eco/design_json.py
+	python3 eco/design_json.py $(ECO_SRC) > $@
+
+.PHONY: eco-src eco-synth eco-sizes
+eco-src: $(ECO_SRC)/ready $(ECO_DIR)/design.json
+
+# synthesis of the 1.1 RTL: the reference of the netlist patch, and files.synth at sign-off
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+eco_synth_INPUTS = $(ECO_SRC)/ready $(SDC) tools/synth.tcl $(ECO_PATCHES)
+eco_synth_SETTINGS = $(synth_SETTINGS)
+
+$(ECO_SYNTH_DIR)/$(TOP).v: $(STAMPS)/eco_synth.sum
+	mkdir -p $(ECO_SYNTH_DIR)
+	$(call SYNTH_RUN,$(ECO_SYNTH_DIR),$(DECODERS),$(ECO_RTL)) || (tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1)
+	grep -h "FLOW-040" $(ECO_SYNTH_DIR)/synth.log
+	tclsh scripts/slvt_share.tcl $@ | tee $(ECO_SYNTH_DIR)/slvt_share.txt
+
+eco-synth: $(ECO_SYNTH_DIR)/$(TOP).v
+
+# the model against the 1.1 RTL at every accepted size, in the copy
+eco-sizes: $(ECO_SRC)/ready
+	SIM_RUN='$(SIM_GATE_RUN)' $(ECO_SRC)/tests/sizes/run
+
+# Layout: the patched netlist is taken onto each outline's routed 1.0 database, its new cells are placed
+# in the fill nearest their place and the changed nets routed again (eco/1_1/layout.tcl); then the
+# flow's own timing and hold ECO stage runs on the result. The netlist stage saves its database
+# under the name that the timing stage reads.
+ECO_VARIANTS = $(FLOW_VARIANTS)
+eco_env = VARIANT=$* FLOW_BUILD=$(ECO_DIR)/$* FLOW_NETLIST=$(ECO_DIR)/$*/patched.v FLOW_SDC=$(FLOW_SDC) \
+  FLOW_KEEP_LOGIC=$(PNR_KEEP_LOGIC) ECO_START=build/flow/$*/9_eco.odb ECO_NETLIST=$(ECO_DIR)/$*/patched.v \
+  ECO_PATCH_LIST=$(ECO_DIR)/$*/patch.tsv ECO_EDITS=$(ECO_DIR)/$*/edits.tcl ECO_NETLIST_UPDATE=$(PNR_NETLIST_UPDATE)
+
+define eco_variant_stamps
+eco_$(1)_netlist_INPUTS = eco/1_1/layout.tcl eco/netlist_edits.py build/flow/$(1)/9_eco.odb build/flow/$(1)/final.v \
+  $(ECO_DIR)/$(1)/patched.v $(ECO_DIR)/$(1)/patch.tsv flow/outline/$(1).tcl $(flow_common) $(PNR_NETLIST_UPDATE)
+eco_$(1)_timing_INPUTS = flow/9_eco.tcl $(ECO_DIR)/$(1)/8_finish.odb flow/outline/$(1).tcl $(flow_common)
+eco_$(1)_gds_INPUTS = flow/gds.py $(ECO_DIR)/$(1)/9_eco.odb $(ECO_DIR)/$(1)/final.def
+eco_$(1)_picture_INPUTS = eco/1_1/picture.py $(ECO_DIR)/$(1)/final.def $(ECO_DIR)/$(1)/eco_cells.txt
+$(STAMPS)/eco_$(1)_netlist.sum: build/flow/$(1)/9_eco.odb $(ECO_DIR)/$(1)/patched.v
+$(STAMPS)/eco_$(1)_timing.sum: $(ECO_DIR)/$(1)/8_finish.odb
+$(STAMPS)/eco_$(1)_gds.sum: $(ECO_DIR)/$(1)/9_eco.odb
+$(STAMPS)/eco_$(1)_picture.sum: $(ECO_DIR)/$(1)/9_eco.odb
+endef
+$(foreach variant,$(ECO_VARIANTS),$(eval $(call eco_variant_stamps,$(variant))))
+$(foreach variant,$(ECO_VARIANTS),$(foreach step,netlist timing gds picture,\
+  $(eval eco_$(variant)_$(step)_SETTINGS = VARIANT=$(variant) $(flow_settings))))
+
+$(ECO_DIR)/%/8_finish.odb: $(STAMPS)/eco_%_netlist.sum
+	mkdir -p $(ECO_DIR)/$*
+	rm -f $(ECO_DIR)/$*/figures.txt
+	python3 eco/netlist_edits.py tcl build/flow/$*/final.v $(ECO_DIR)/$*/patched.v $(ECO_DIR)/$*/edits.tcl
+	$(eco_env) $(PNR_RUN) eco/1_1/layout.tcl > $(ECO_DIR)/$*/eco_netlist.log 2>&1 \
+	  || (tail -40 $(ECO_DIR)/$*/eco_netlist.log; exit 1)
+	grep "^eco:" $(ECO_DIR)/$*/eco_netlist.log
+	python3 eco/netlist_edits.py same $(ECO_DIR)/$*/eco_netlist.v $(ECO_DIR)/$*/patched.v
+
+$(ECO_DIR)/%/eco_cells.txt: $(ECO_DIR)/%/8_finish.odb ;
+
+$(ECO_DIR)/%/9_eco.odb: $(STAMPS)/eco_%_timing.sum
+	$(eco_env) $(PNR_RUN) flow/9_eco.tcl > $(ECO_DIR)/$*/9_eco.log 2>&1 || (tail -40 $(ECO_DIR)/$*/9_eco.log; exit 1)
+
+$(ECO_DIR)/%/final.def: $(ECO_DIR)/%/9_eco.odb ;
+$(ECO_DIR)/%/final.v: $(ECO_DIR)/%/9_eco.odb ;
+
+$(ECO_DIR)/%/final.gds: $(STAMPS)/eco_%_gds.sum
+	rm -f $@
+	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(ECO_DIR)/$*/final.def -rd out=$@ \
+	  -rd platform=$(FLOW_HOME)/platforms/asap7 > $(ECO_DIR)/$*/gds.log 2>&1 \
+	  || (tail -20 $(ECO_DIR)/$*/gds.log; exit 1)
+
+# the routed layout with the ECO's cells marked
+$(ECO_DIR)/%/layout.png: $(STAMPS)/eco_%_picture.sum
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r eco/1_1/picture.py -rd def_file=$(ECO_DIR)/$*/final.def \
+	  -rd platform=$(FLOW_HOME)/platforms/asap7 -rd cells=$(ECO_DIR)/$*/eco_cells.txt -rd out=$@ -rd width=1000 \
+	  > $(ECO_DIR)/$*/picture.log 2>&1 || (tail -20 $(ECO_DIR)/$*/picture.log; exit 1)
+
+.PRECIOUS: $(ECO_DIR)/%/8_finish.odb $(ECO_DIR)/%/9_eco.odb
+
+.PHONY: eco-final eco-gds
+eco-final: $(foreach variant,$(ECO_VARIANTS),$(ECO_DIR)/$(variant)/9_eco.odb)
+eco-gds: $(foreach variant,$(ECO_VARIANTS),$(ECO_DIR)/$(variant)/final.gds $(ECO_DIR)/$(variant)/layout.png)
+
+# the project's own checks on the ECO'd layouts, with the scripts of the 1.0 checks
+eco_check_env = VARIANT=$(1) FLOW_BUILD=$(ECO_DIR)/$(1) FLOW_NETLIST=$(ECO_DIR)/$(1)/patched.v FLOW_SDC=$(FLOW_SDC) \
+  FLOW_KEEP_LOGIC=$(PNR_KEEP_LOGIC) CHECK_DB=$(ECO_DIR)/$(1)/9_eco.odb CHECK_EDIT=
+
+.PHONY: eco-gate eco-checks
+eco-gate: eco-final
+	status=0; \
+	for variant in $(ECO_VARIANTS); do \
+	  $(call eco_check_env,$$variant) $(PNR_RUN) scripts/flow_gate.tcl > $(ECO_DIR)/$$variant/flow_gate.log 2>&1 \
+	    || status=1; \
+	  grep -E "^flow_gate:|^Error" $(ECO_DIR)/$$variant/flow_gate.log | sed "s/^/$$variant /"; \
+	done; \
+	exit $$status
+
+eco-checks: eco-final $(foreach variant,$(ECO_VARIANTS),$(ECO_DIR)/$(variant)/final.def)
+	status=0; \
+	for variant in $(ECO_VARIANTS); do \
+	  for check in check_floorplan utilization clock_insertion; do \
+	    log=$(ECO_DIR)/$$variant/$$check.log; \
+	    $(call eco_check_env,$$variant) $(PNR_RUN) scripts/$$check.tcl > $$log 2>&1 || status=1; \
+	    grep -E "^(pass|FAIL|$$check:)" $$log | sed "s/^/$$variant /"; \
+	  done; \
+	  tclsh scripts/slvt_share.tcl $(ECO_DIR)/$$variant/final.def | sed "s/^/$$variant /" || status=1; \
+	done; \
+	tclsh scripts/compare_pins.tcl $(ECO_DIR)/base/final.def $(ECO_DIR)/revised/final.def || status=1; \
+	exit $$status
