@@ -1,3 +1,6 @@
+# the layouts and sign-off configuration handed over: release 1.1, the ECO'd layouts
+HANDOFF_LAYOUT ?= build/eco
+HANDOFF_CONFIG ?= signoff/eco_1_1.toml
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
 HANDOFF_THREADS = 4
@@ -7,20 +10,20 @@ handoff_scripts = flow/handoff.mk flow/handoff.tcl flow/handoff_check.tcl flow/h
   flow/gds.py
 
 # The revised outline keeps the chains of the base's closed netlist, and with them the base's chain table.
-handoff_scan_table = $(firstword $(wildcard build/flow/$(1)/scan_chains.txt) build/flow/base/scan_chains.txt)
+handoff_scan_table = $(firstword $(wildcard $(HANDOFF_LAYOUT)/$(1)/scan_chains.txt) $(HANDOFF_LAYOUT)/base/scan_chains.txt)
 
 define handoff_variant_stamps
-handoff_$(1)_INPUTS = $(handoff_scripts) build/flow/$(1)/9_eco.odb build/flow/$(1)/final.def \
-  build/flow/$(1)/final.gds $(call handoff_scan_table,$(1)) $(wildcard flow/pins/*.pins) $(wildcard signoff/*.toml) \
+handoff_$(1)_INPUTS = $(handoff_scripts) $(HANDOFF_LAYOUT)/$(1)/9_eco.odb $(HANDOFF_LAYOUT)/$(1)/final.def \
+  $(HANDOFF_LAYOUT)/$(1)/final.gds $(call handoff_scan_table,$(1)) $(wildcard flow/pins/*.pins) $(wildcard signoff/*.toml) \
   $(flow_common)
-handoff_$(1)_SETTINGS = VARIANT=$(1) HANDOFF_CORNERS=$(HANDOFF_CORNERS) HANDOFF_THREADS=$(HANDOFF_THREADS) $(flow_settings)
-$(STAMPS)/handoff_$(1).sum: build/flow/$(1)/9_eco.odb build/flow/$(1)/final.gds
+handoff_$(1)_SETTINGS = VARIANT=$(1) HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) HANDOFF_CONFIG=$(HANDOFF_CONFIG) HANDOFF_CORNERS=$(HANDOFF_CORNERS) HANDOFF_THREADS=$(HANDOFF_THREADS) $(flow_settings)
+$(STAMPS)/handoff_$(1).sum: $(HANDOFF_LAYOUT)/$(1)/9_eco.odb $(HANDOFF_LAYOUT)/$(1)/final.gds
 endef
 $(foreach variant,$(FLOW_VARIANTS),$(eval $(call handoff_variant_stamps,$(variant))))
 
 handoff_dir = build/handoff/$*
 handoff_work = build/handoff_work/$*
-handoff_env = $(flow_env) HANDOFF_DIR=$(handoff_dir) HANDOFF_WORK=$(handoff_work)
+handoff_env = $(flow_env) FLOW_BUILD=$(HANDOFF_LAYOUT)/$* HANDOFF_DIR=$(handoff_dir) HANDOFF_WORK=$(handoff_work)
 handoff_check = $(OPENROAD) -no_init -no_splash -exit -threads $(HANDOFF_THREADS) flow/handoff_check.tcl
 handoff_pins = $(addprefix pins/,$(notdir $(wildcard flow/pins/*.pins)))
 
@@ -42,9 +45,9 @@ build/handoff/%/views.sha256: $(STAMPS)/handoff_%.sum
 	! grep -q "set_driving_cell" $(handoff_work)/model_sdc/*.sdc
 
 # views from a copy of the routed database, so that all of them come from the same one
-	cp build/flow/$*/9_eco.odb $(handoff_dir)/$(TOP).odb
-	cp build/flow/$*/final.def $(handoff_dir)/$(TOP).def
-	cp build/flow/$*/final.gds $(handoff_dir)/$(TOP).gds
+	cp $(HANDOFF_LAYOUT)/$*/9_eco.odb $(handoff_dir)/$(TOP).odb
+	cp $(HANDOFF_LAYOUT)/$*/final.def $(handoff_dir)/$(TOP).def
+	cp $(HANDOFF_LAYOUT)/$*/final.gds $(handoff_dir)/$(TOP).gds
 	for step in views shift $(HANDOFF_CORNERS); do \
 	  $(handoff_env) HANDOFF_STEP=$$step HANDOFF_SDC=$(handoff_work)/model_sdc/$(notdir $(FLOW_SDC)) \
 	    $(PNR_RUN) flow/handoff.tcl > $(handoff_work)/write_$$step.log 2>&1 \
@@ -53,7 +56,7 @@ build/handoff/%/views.sha256: $(STAMPS)/handoff_%.sum
 	done
 	cp flow/pins/*.pins $(handoff_dir)/pins/
 	cp $(call handoff_scan_table,$*) $(handoff_dir)/scan_chains.txt
-	$(PYTHON_EXE) flow/handoff_config.py copy $* $(handoff_dir) | sed "s/^/$* /"
+	HANDOFF_CONFIG=$(HANDOFF_CONFIG) $(PYTHON_EXE) flow/handoff_config.py copy $* $(handoff_dir) | sed "s/^/$* /"
 
 # each view read back in a session of its own
 	$(call handoff_read_back,odb,$(handoff_env) HANDOFF_CHECK=odb HANDOFF_VIEW=$(handoff_dir)/$(TOP).odb \
@@ -79,7 +82,7 @@ build/handoff/%/views.sha256: $(STAMPS)/handoff_%.sum
 	  || { tail -20 $(handoff_work)/restream.log; exit 1; }
 	$(call handoff_read_back,gds,$(PYTHON_EXE) flow/handoff_gds.py $(handoff_dir)/$(TOP).gds \
 	  $(handoff_work)/restreamed.gds $(TOP),$(TOP).gds)
-	$(call handoff_read_back,config,$(PYTHON_EXE) flow/handoff_config.py check $* $(handoff_dir),\
+	$(call handoff_read_back,config,HANDOFF_CONFIG=$(HANDOFF_CONFIG) $(PYTHON_EXE) flow/handoff_config.py check $* $(handoff_dir),\
 	  $$(sed "s/:.*//" $(handoff_dir)/signoff/includes.txt) signoff/includes.txt)
 
 # every file handed over, once each has been read back
@@ -96,7 +99,7 @@ handoff: $(foreach variant,$(FLOW_VARIANTS),build/handoff/$(variant)/views.sha25
 
 # each read-back must fail on a damaged copy of the base outline's view
 handoff_damaged = build/handoff_work/damaged
-handoff_base_env = VARIANT=base FLOW_BUILD=build/flow/base FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
+handoff_base_env = VARIANT=base FLOW_BUILD=$(HANDOFF_LAYOUT)/base FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
   HANDOFF_DIR=build/handoff/base HANDOFF_WORK=build/handoff_work/base
 handoff_base = build/handoff/base/$(TOP)
 
@@ -148,5 +151,5 @@ handoff-fails: build/handoff/base/views.sha256
 	$(call handoff_must_fail,gds,$(PYTHON_EXE) flow/handoff_gds.py $(handoff_damaged)/$(TOP).gds \
 	  build/handoff_work/base/restreamed.gds $(TOP))
 	$(PYTHON_EXE) tests/cases/handoff_config_include_removed.py build/handoff/base $(handoff_damaged)/config
-	$(call handoff_must_fail,config,$(PYTHON_EXE) flow/handoff_config.py check base $(handoff_damaged)/config)
+	$(call handoff_must_fail,config,HANDOFF_CONFIG=$(HANDOFF_CONFIG) $(PYTHON_EXE) flow/handoff_config.py check base $(handoff_damaged)/config)
 	echo "handoff-fails: every read-back failed on its damaged view"

@@ -4,11 +4,11 @@ import sys
 import tomllib
 
 # run as: python3 flow/handoff_config.py copy|check VARIANT DIR
-# copy takes the outline's sign-off configuration from the tree, with every file that it includes,
+# copy takes the outline's sign-off configuration (HANDOFF_CONFIG) from the tree, with every file that it includes,
 # into DIR/signoff and lists the includes in DIR/signoff/includes.txt; check reads the copy back.
 command, variant, out_dir = sys.argv[1:4]
-roots = ["signoff/liskeard_vd.toml", "signoff/liskeard_vd.limits.toml", f"signoff/outline_{variant}.toml",
-         f"signoff/{variant}.toml"]
+roots = [os.environ.get("HANDOFF_CONFIG", "signoff/liskeard_vd.toml"), "signoff/liskeard_vd.limits.toml",
+         f"signoff/outline_{variant}.toml"]
 listing = "signoff/includes.txt"
 failures = []
 
