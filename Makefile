@@ -2,7 +2,8 @@ TOP = liskeard_vd
 # the decoder count; 'rtl' keeps the RTL's own default, which sign-off also reads
 DECODERS ?= rtl
 VARIANT ?= base
-SIGNOFF_CONFIG = signoff/$(TOP).toml
+# release 1.1: the ECO of eco/1_1 on the frozen 1.0 layouts, judged against the patched sources
+SIGNOFF_CONFIG = signoff/eco_1_1.toml
 
 include tools/tools.mk
 
@@ -37,7 +38,7 @@ lint:
 	$(LINT_RUN)
 
 # function: the testbench through sign-off, and the model against the RTL at every accepted size
-bench:
+bench: eco-src
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
 
 function: synth
@@ -108,11 +109,12 @@ route: flow-route
 final: flow-final
 gds: flow-gds
 
-# sign-off's constraint checks on the placed layout, whose DEF the placement stage writes
+# sign-off's constraint checks on a layout's DEF
 build/flow/%/4_place.def: build/flow/%/4_place.odb ;
 
-early: $(FLOW_DIR)/4_place.def
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --early $<
+# on the ECO'd layout, since release 1.1 places no design of its own
+early: build/eco/$(VARIANT)/final.def
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --early $< --out build/signoff_early/$(VARIANT)
 
 # own checks
 check-slvt: $(SYNTH_DIR)/$(TOP).v
@@ -140,15 +142,18 @@ spread-bound:
 xprop: $(SYNTH_DIR)/$(TOP).v
 	SIM_RUN='$(SIM_GATE_RUN)' tests/xprop/run
 
-checks: check-slvt check-slvt-fails check-slvt-layout flow-checks flow-checks-fail flow-gate flow-gate-fails scan-sim xprop \
-  handoff-fails mutant-proofs spread-bound
+checks: check-slvt-fails eco-checks flow-checks-fail eco-gate flow-gate-fails eco-scan-sim eco-xprop handoff-fails \
+  eco-mutant-proofs spread-bound eco-patch-fails
 
-# every level from a clean checkout to GDS, then sign-off and the project's own checks
-signoff: synth equivalence flow-gds handoff
+# every level from a clean checkout: the frozen 1.0 layouts, the 1.1 ECO on them to GDS, the hand-off views, then
+# sign-off of both ECO'd outlines, the revised outline's placement against its 1.0 layout, and the own checks
+signoff: flow-final eco-src eco-synth eco-equivalence eco-gds handoff
 	status=0; \
 	for variant in $(FLOW_VARIANTS); do \
 	  signoff run $(SIGNOFF_CONFIG) -D variant=$$variant || status=1; \
 	done; \
+	signoff run signoff/eco_1_1_revised_placement.toml --only frozen,goals --out build/signoff_placement_revised \
+	  || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 

@@ -127,3 +127,28 @@ eco-checks: eco-final $(foreach variant,$(ECO_VARIANTS),$(ECO_DIR)/$(variant)/fi
 	done; \
 	tclsh scripts/compare_pins.tcl $(ECO_DIR)/base/final.def $(ECO_DIR)/revised/final.def || status=1; \
 	exit $$status
+
+# scan shift through every chain of each ECO'd layout's netlist, against the patched chain table
+.PHONY: eco-scan-sim eco-equivalence-final
+eco-scan-sim: $(foreach variant,$(ECO_VARIANTS),$(ECO_DIR)/$(variant)/final.v $(ECO_DIR)/$(variant)/scan_report.txt)
+	for variant in $(ECO_VARIANTS); do \
+	  SIM_RUN='$(SIM_GATE_RUN)' VARIANT=$$variant SCAN_NETLIST=$(ECO_DIR)/$$variant/final.v \
+	    SCAN_REPORT=$(ECO_DIR)/$$variant/scan_report.txt tests/scan/run || exit 1; \
+	done
+
+# equivalence of each ECO'd layout's last netlist with the 1.1 RTL, scan held off
+define eco_final_equivalence
+eco_final_equivalence_$(1)_INPUTS = $(ECO_DIR)/$(1)/9_eco.odb $(ECO_SRC)/ready $(ECO_SYNTH_DIR)/$(TOP).v $(EQUIV_SCRIPT)
+eco_final_equivalence_$(1)_SETTINGS = DECODERS=$(DECODERS) $(EQUIV_VERSION) $(PNR_VERSION)
+$(STAMPS)/eco_final_equivalence_$(1).sum: $(ECO_DIR)/$(1)/9_eco.odb $(ECO_SYNTH_DIR)/$(TOP).v $(ECO_SRC)/ready
+endef
+$(foreach variant,$(ECO_VARIANTS),$(eval $(call eco_final_equivalence,$(variant))))
+
+$(ECO_DIR)/%/final_equivalence/passed: $(STAMPS)/eco_final_equivalence_%.sum
+	mkdir -p $(@D)
+	printf 'read_db %s\nwrite_verilog %s\n' $(ECO_DIR)/$*/9_eco.odb $(@D)/netlist.v > $(@D)/write_netlist.tcl
+	$(PNR_RUN) $(@D)/write_netlist.tcl > $(@D)/write_netlist.log 2>&1
+	$(EQUIV_RUN) $(@D) $(@D)/netlist.v $(ECO_SYNTH_DIR)/stages $(DECODERS) scan -- $(ECO_RTL)
+	touch $@
+
+eco-equivalence-final: $(foreach variant,$(ECO_VARIANTS),$(ECO_DIR)/$(variant)/final_equivalence/passed)

@@ -147,11 +147,22 @@ foreach inst [$block getInsts] {
 set fill_removed 0
 foreach inst $added {
   set name [$inst getName]
-  if {[dict exists $stands_for $name] && [info exists start_cell([dict get $stands_for $name])]} {
-    lassign $start_cell([dict get $stands_for $name]) master x y
+  set place {}
+  if {[dict exists $stands_for $name]} {
+    # the patch list gives netlist names, the database escapes their brackets
+    set gone [dict get $stands_for $name]
+    foreach key [list $gone [string map {[ \\[ ] \\]} $gone]] {
+      if {[info exists start_cell($key)]} {
+        set place [lrange $start_cell($key) 1 2]
+      }
+    }
+    if {$place eq {}} {
+      error "$name stands for $gone, which the 1.0 layout lacks"
+    }
   } else {
-    lassign [connected_centre $inst] x y
+    set place [connected_centre $inst]
   }
+  lassign $place x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   set width [[$inst getMaster] getWidth]
