@@ -87,9 +87,9 @@ Register map
 ------------
 
 All registers are 32 bits at word addresses. d is a decoder index from 0 to
-DECODERS - 1. Unused bits read 0 and ignore writes. An RC register is cleared
-by every read that returns it and by a write of any value, so successive
-reads of SYMBOL_COUNT add up to the symbols sent.
+DECODERS - 1. Unused bits read 0 and ignore writes. No read changes a
+register. A write to an RO register is answered OKAY and changes nothing, and
+a write of any value to MARGIN clears it.
 
 ======== ============== ====== ======= ======= =====================================================
 address  name           access domain  reset   fields
@@ -101,9 +101,9 @@ address  name           access domain  reset   fields
 0x010    PARITY_INJECT  RW     core    0       [d] write 1: invert bit 44 of decoder d's next
                                                reverse-memory word; reads 1 until that word
                                                is written
-0x100+   SYMBOL_COUNT   RC     core    0       symbols sent to the PCS from decoder d's blocks,
-0x10*d                                         modulo 2\ :sup:`32`
-0x104+   MARGIN         RC     core    0       [6:0] largest path-metric spread of decoder d
+0x100+   SYMBOL_COUNT   RO     core    0       symbols sent to the PCS from decoder d's blocks
+0x10*d                                         since the core reset, modulo 2\ :sup:`32`
+0x104+   MARGIN         RW     core    0       [6:0] largest path-metric spread of decoder d
 0x10*d                                         since the last clear
 ======== ============== ====== ======= ======= =====================================================
 
@@ -118,19 +118,20 @@ Register rules
 - A write to CLOCK_GATE changes power only. Nothing seen at the ports or in
   other registers depends on it.
 - SYMBOL_COUNT of decoder d counts four at each reverse-memory word that the
-  merge reads from decoder d, so once output has stopped the counts add up to
-  the symbols sent since the last clear, block n counting for decoder
-  n mod DECODERS.
+  merge reads from decoder d, block n counting for decoder n mod DECODERS.
+  The counter runs freely and wraps modulo 2\ :sup:`32`, and only the core
+  reset clears it. Once output has stopped, the counts add up to the symbols
+  sent since the core reset. Software takes the symbols sent between two
+  reads as the difference of the two values modulo 2\ :sup:`32`.
 - MARGIN of decoder d holds the largest step spread (see
   :doc:`specification`) over the steps that decoder d has taken since the last
-  clear. Once the input has stopped, these are all accepted steps of every
-  window that the decoder has started, except that window 0 of a stream is
-  started only once step 24 of the stream has arrived. MARGIN never exceeds
-  48 (the specification derives the bound), and after a clear it reads 0
-  until the decoder's next step.
-- Core-domain writes (PARITY_STATUS, PARITY_INJECT, SYMBOL_COUNT, MARGIN)
-  and the clears by RC reads reach the core as a command of exactly one core
-  cycle, however long the AXI transfer lasts.
+  clear, which is a write to MARGIN or the core reset. Once the input has
+  stopped, these are all accepted steps of every window that the decoder has
+  started, except that window 0 of a stream is started only once step 24 of
+  the stream has arrived. MARGIN never exceeds 48 (the specification derives
+  the bound), and after a clear it reads 0 until the decoder's next step.
+- Writes to PARITY_STATUS, PARITY_INJECT and MARGIN reach the core as a
+  command of exactly one core cycle, however long the AXI transfer lasts.
 - A write that clears ENABLE stops the merge before the flush, so every
   reverse-memory word that was read, and counted, reaches the PCS.
 
@@ -141,19 +142,44 @@ Requests that meet
 case                                       outcome
 ========================================== ============================================
 write and read waiting in the same cycle   the write is served first
-clear of SYMBOL_COUNT by a write and a      the count wins: the counter reads 4
-count in the same core cycle
-clear of MARGIN and a step in the same     the step wins: MARGIN reads that step's
+write to SYMBOL_COUNT in the core cycle    the count is kept, and the write changes
+of a count                                 nothing
+read of SYMBOL_COUNT in the core cycle of  the read returns the value before or after
+a count                                    the count, which of the two is free, and
+                                           the count is kept
+write to MARGIN and a step in the same     the step wins: MARGIN reads that step's
 core cycle                                 spread
+read of MARGIN in the core cycle of a      the read returns the value before or after
+step                                       the step, which of the two is free, and
+                                           the step is kept
 clear of a PARITY_STATUS bit and a new     the new error wins: the bit stays set
 parity error in the same core cycle
 PARITY_INJECT while an injection is armed  one injection stays armed
 reverse-memory write in the cycle of the   the injection applies to the next write,
 PARITY_INJECT command                      not the one in that cycle
-read of a counter in the core cycle of a   the count is returned by this read or by
-count                                      the next one, and never lost or counted
-                                           twice; which of the two is free
 ========================================== ============================================
+
+Changes from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 removes the read side effects of the per-decoder registers. The
+ports, the other registers, the responses and the reset and flush rules are
+as in release 1.0.
+
+============== ================================== ==================================
+register       release 1.0                        release 1.1
+============== ================================== ==================================
+SYMBOL_COUNT   RC: cleared by a read and by a     RO: counts from the core reset and
+               write, so that successive reads    wraps modulo 2\ :sup:`32`, and a
+               add up to the symbols sent         write is answered OKAY and
+                                                  changes nothing
+MARGIN         RC: cleared by a read and by a     RW: a read changes nothing, and a
+               write                              write of any value clears it
+============== ================================== ==================================
+
+In release 1.0 a clear of SYMBOL_COUNT in the core cycle of a count left the
+counter at 4, and a read in that cycle returned the count in this read or the
+next. A step in the cycle of a MARGIN clear wins in both releases.
 
 Pin order
 ---------

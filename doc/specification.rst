@@ -368,9 +368,10 @@ CLOCK_GATE bit is set, the gate closes while the decoder has no window in
 progress and no output pending. The gate is open whenever the bit is clear,
 while the decoder is busy, from one cycle before the decoder's first ring
 write of a window, during the synchronized core reset and the flush, and in
-the cycle of a register command (clear or inject) to that decoder, so that
-resets and clears reach an idle decoder. Gating never changes what is seen
-at the ports or registers.
+the cycle of a MARGIN clear or a PARITY_INJECT command to that decoder, so
+that resets, clears and injections reach an idle decoder. A write to
+SYMBOL_COUNT reaches no decoder and does not open the gate. Gating never
+changes what is seen at the ports or registers.
 
 Clocks and reset domains
 ------------------------
