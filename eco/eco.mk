@@ -27,7 +27,8 @@ eco-src: $(ECO_SRC)/ready $(ECO_DIR)/design.json
 
 # synthesis of the 1.1 RTL: the reference of the netlist patch, and files.synth at sign-off
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
-eco_synth_INPUTS = $(ECO_SRC)/ready $(SDC) tools/synth.tcl $(ECO_PATCHES)
+eco_synth_INPUTS = $(ECO_RTL) $(SDC) tools/synth.tcl
+$(STAMPS)/eco_synth.sum: $(ECO_SRC)/ready
 eco_synth_SETTINGS = $(synth_SETTINGS)
 
 $(ECO_SYNTH_DIR)/$(TOP).v: $(STAMPS)/eco_synth.sum
