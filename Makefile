@@ -143,7 +143,7 @@ xprop: $(SYNTH_DIR)/$(TOP).v
 	SIM_RUN='$(SIM_GATE_RUN)' tests/xprop/run
 
 checks: check-slvt-fails eco-checks flow-checks-fail eco-gate flow-gate-fails eco-scan-sim eco-xprop handoff-fails \
-  eco-mutant-proofs spread-bound eco-patch-fails eco-unit
+  eco-mutant-proofs spread-bound eco-patch-fails eco-unit eco-checks-fail
 
 # every level from a clean checkout: the frozen 1.0 layouts, the 1.1 ECO on them to GDS, the hand-off views, then
 # sign-off of both ECO'd outlines, the revised outline's placement against its 1.0 layout, and the own checks

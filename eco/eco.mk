@@ -104,7 +104,7 @@ eco-gds: $(foreach variant,$(ECO_VARIANTS),$(ECO_DIR)/$(variant)/final.gds $(ECO
 
 # the project's own checks on the ECO'd layouts, with the scripts of the 1.0 checks
 eco_check_env = VARIANT=$(1) FLOW_BUILD=$(ECO_DIR)/$(1) FLOW_NETLIST=$(ECO_DIR)/$(1)/patched.v FLOW_SDC=$(FLOW_SDC) \
-  FLOW_KEEP_LOGIC=$(PNR_KEEP_LOGIC) CHECK_DB=$(ECO_DIR)/$(1)/9_eco.odb CHECK_EDIT=
+  FLOW_KEEP_LOGIC=$(PNR_KEEP_LOGIC) CHECK_DB=$(ECO_DIR)/$(1)/9_eco.odb CHECK_EDIT= CHECK_ROUTED=1
 
 .PHONY: eco-gate eco-checks
 eco-gate: eco-final
@@ -153,3 +153,25 @@ $(ECO_DIR)/%/final_equivalence/passed: $(STAMPS)/eco_final_equivalence_%.sum
 	touch $@
 
 eco-equivalence-final: $(foreach variant,$(ECO_VARIANTS),$(ECO_DIR)/$(variant)/final_equivalence/passed)
+
+# sign-off's [frozen] table for each outline's placement against its 1.0 layout, generated from the cells that
+# the ECO removed and committed
+define eco_frozen_stamps
+eco_frozen_$(1)_INPUTS = eco/frozen_config.py $(ECO_DIR)/$(1)/eco_cells.txt
+$(STAMPS)/eco_frozen_$(1).sum: $(ECO_DIR)/$(1)/8_finish.odb
+endef
+$(foreach variant,$(ECO_VARIANTS),$(eval $(call eco_frozen_stamps,$(variant))))
+
+signoff/eco_1_1_frozen_%.toml: $(STAMPS)/eco_frozen_%.sum
+	python3 eco/frozen_config.py $* $(ECO_DIR)/$*/eco_cells.txt $@
+
+.PHONY: eco-signoff-config
+eco-signoff-config: $(foreach variant,$(ECO_VARIANTS),signoff/eco_1_1_frozen_$(variant).toml)
+
+# the floorplan check's routed-layout bound must fail on an ECO'd layout that lost cells
+.PHONY: eco-checks-fail
+eco-checks-fail: $(ECO_DIR)/base/9_eco.odb
+	mkdir -p $(ECO_DIR)/damaged
+	! $(call eco_check_env,base) CHECK_EDIT=tests/cases/utilization_cells_removed.tcl $(PNR_RUN) \
+	  scripts/check_floorplan.tcl > $(ECO_DIR)/damaged/check_floorplan.log 2>&1
+	grep "^FAIL utilization .* on the routed layout" $(ECO_DIR)/damaged/check_floorplan.log

@@ -42,7 +42,19 @@ foreach inst [$block getInsts] {
   set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
 }
 set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
-if {$utilization > $target_utilization($variant)} {
+
+# A routed layout (CHECK_ROUTED set, as for the ECO's layouts, which have no placement stage of their own)
+# carries the tree and the repair buffers, so it is held to the outline's figure within the point that
+# utilization.tcl allows, not to the placement's bound.
+if {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED) ne ""} {
+  if {abs($utilization - $target_utilization($variant)) > 1.0} {
+    fail [format "utilization %.1f%% of the core on the routed layout, off the outline's %.0f%% by over 1 point" \
+      $utilization $target_utilization($variant)]
+  } else {
+    pass [format "utilization %.1f%% of the core on the routed layout, within 1 point of the outline's %.0f%%" \
+      $utilization $target_utilization($variant)]
+  }
+} elseif {$utilization > $target_utilization($variant)} {
   fail [format "utilization %.1f%% of the core, over the outline's %.0f%% before the tree and repair" \
     $utilization $target_utilization($variant)]
 } else {

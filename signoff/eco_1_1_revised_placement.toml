@@ -1,6 +1,7 @@
 # The revised outline's whole run holds its logic to the ECO'd base, so its placement against its own
 # routed 1.0 layout is judged by this second configuration, run with --only frozen,goals.
-include = ["signoff/liskeard_vd.limits.toml", "signoff/block.toml", "signoff/power_revised.toml"]
+include = ["signoff/liskeard_vd.limits.toml", "signoff/block.toml", "signoff/power_revised.toml",
+  "signoff/eco_1_1_frozen_revised.toml"]
 design = "build/eco/design.json"
 name = "liskeard_vd-eco_1_1_placement-revised"
 
@@ -12,7 +13,11 @@ synth = "build/eco/synth/liskeard_vd.v"
 def = "build/eco/revised/final.def"
 gds = "build/eco/revised/final.gds"
 
-[frozen]
-start = "build/flow/revised/final.def"
-keep = ["placement", "pins", "outline"]
-reason = "release 1.1 is a netlist ECO on the routed 1.0 revised layout"
+# as on the base: no cell of the 1.0 layout moves or changes its size
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
