@@ -152,7 +152,8 @@ signoff: flow-final eco-src eco-synth eco-equivalence eco-gds handoff
 	for variant in $(FLOW_VARIANTS); do \
 	  signoff run $(SIGNOFF_CONFIG) -D variant=$$variant || status=1; \
 	done; \
-	signoff run signoff/eco_1_1_revised_placement.toml --only frozen,goals --out build/signoff_placement_revised \
+	signoff run signoff/eco_1_1_revised_placement.toml --only lock,design,bench,placement,frozen,goals \
+	  --out build/signoff_placement_revised \
 	  || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status

@@ -111,39 +111,40 @@ feed strap lies 1.5 um east of a VDD bump and 1.5 um west of a VSS bump.
 
 The specification allows a static drop of 3% of the supply on each rail,
 and the drops of the block and the chip add. The block's own drop from the
-feed points, measured by the sign-off runs liskeard_vd-base and
-liskeard_vd-revised on the layouts built from commit 8f7161a (run record
-"Sign-off of both outlines"), leaves the chip the rest:
+feed points, measured by the sign-off runs liskeard_vd-eco_1_1-base and
+liskeard_vd-eco_1_1-revised on the release 1.1 layouts (run record
+"Release 1.1: registers without read side effects"), leaves the chip the
+rest:
 
 ========= ====== ============= ============ ======================
 outline   rail   block drop    block drop   left to the chip
 ========= ====== ============= ============ ======================
 base      VDD    1.98%         13.9 mV      1.02% (7.1 mV)
-base      VSS    2.09%         14.7 mV      0.91% (6.4 mV)
+base      VSS    2.09%         14.6 mV      0.91% (6.4 mV)
 revised   VDD    2.03%         14.2 mV      0.97% (6.8 mV)
-revised   VSS    1.98%         13.9 mV      1.02% (7.2 mV)
+revised   VSS    1.98%         13.8 mV      1.02% (7.2 mV)
 ========= ====== ============= ============ ======================
 
 The chip's drop from its supply to the feed points must therefore stay
 under 0.91% on base and 0.97% on revised, on the worse rail. These figures
-are estimates, because 193 of the block's 227 mW come from the register
+are estimates, because 193 of the block's 226 mW come from the register
 files, whose power comes in part from their typical-only Liberty view.
 
 Scan
 ----
 
 Eight chains are stitched by location, and the revised outline keeps the
-chains of the base's netlist. Chains 0 to 6 are clocked by core_clk and
+chains of the base's netlist. The table gives the chains of release 1.1. Chains 0 to 6 are clocked by core_clk and
 chain 7 by axi_clk, so no chain crosses a clock.
 
 ====== ========== ======= ========================
 chain  clock      flops   scan_out against scan_in
 ====== ========== ======= ========================
-0      core_clk   1372    true
-1      core_clk   1371    inverted
-2      core_clk   1372    true
-3      core_clk   1372    true
-4      core_clk   1372    true
+0      core_clk   1371    inverted
+1      core_clk   1369    inverted
+2      core_clk   1368    true
+3      core_clk   1369    inverted
+4      core_clk   1366    true
 5      core_clk   1371    inverted
 6      core_clk   1372    true
 7      axi_clk    107     inverted
@@ -153,9 +154,10 @@ Each scan flop shifts out of its inverted output, so the polarity
 alternates along a chain. The flop at position 0 holds the bit shifted in at scan_in,
 the flop at position 1 its complement, and so on, and scan_out inverts when
 the chain has an odd number of flops. The placement stage writes the chain
-table, and the hand-off carries it as ``scan_chains.txt``: one line for each
-position of each chain, with the chain, the position, the flop and its
-polarity, and a last line for the chain's scan_out port.
+table, the ECO of release 1.1 takes its removed flops out of it, and the
+hand-off carries it as ``scan_chains.txt``: one line for each position of
+each chain, with the chain, the position, the flop and its polarity, and a
+last line for the chain's scan_out port.
 
 Hand-off views
 --------------
@@ -187,7 +189,8 @@ liskeard_vd_TT.lib          functional,   as above                              
                             TT
 liskeard_vd_FF.lib          functional,   as above                                   minimum period only
                             FF
-scan_chains.txt             scan shift    the placement stage of the base outline
+scan_chains.txt             scan shift    the placement stage of the base outline,
+                                          less the flops that the 1.1 patch removes
 pins/\*.pins                all           ``flow/pins/`` as in the tree
 signoff/\*.toml             all           the outline's sign-off configuration as
                                           in the tree, with every file it includes
@@ -249,3 +252,34 @@ full-width strip at the south for the grown crosstalk canceller. North and
 west pins keep their positions relative to the north-west corner, and south
 pins keep their order and x positions, so either outline fits the same
 top-level routing to the neighbours.
+
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO on the routed release 1.0 layouts of both
+outlines. Its only change at the ports is in the register map: SYMBOL_COUNT
+counts freely from the core reset and ignores writes, and MARGIN is cleared
+by a write alone. No read changes a register (see :doc:`interface`). The
+rest is as in release 1.0.
+
+===================================== ==========================================
+item                                  release 1.1 against release 1.0
+===================================== ==========================================
+ports, pin order and pin shapes       unchanged
+outline, rows and supply grid         unchanged
+bump feed points                      unchanged
+register map                          SYMBOL_COUNT RO and free-running, MARGIN
+                                      cleared by writes only
+scan chains                           16 flops fewer in chains 0 to 4, so
+                                      scan_out of chains 0 and 3 is now
+                                      inverted against scan_in
+cells                                 47 removed and 25 tie cells added on
+                                      base, 45 and 25 on revised
+placement of the 1.0 cells            unchanged (none moved or resized)
+timing models                         written again from the ECO'd layouts
+===================================== ==========================================
+
+Software that read SYMBOL_COUNT as a count since the last read must take the
+difference of two reads modulo 2\ :sup:`32` instead, and must write MARGIN
+to clear it. Test programs that shift a known pattern through the chains
+must use the release 1.1 chain table, which the hand-off carries.

@@ -175,3 +175,7 @@ eco-checks-fail: $(ECO_DIR)/base/9_eco.odb
 	! $(call eco_check_env,base) CHECK_EDIT=tests/cases/utilization_cells_removed.tcl $(PNR_RUN) \
 	  scripts/check_floorplan.tcl > $(ECO_DIR)/damaged/check_floorplan.log 2>&1
 	grep "^FAIL utilization .* on the routed layout" $(ECO_DIR)/damaged/check_floorplan.log
+
+# the committed pictures of the run record
+runs/eco_1_1_%.png: $(ECO_DIR)/%/layout.png
+	cp $< $@

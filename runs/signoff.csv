@@ -13,6 +13,34 @@ liskeard_vd-base,setup_slack_ns,0.017798
 liskeard_vd-base,synth_cells,49807
 liskeard_vd-base,timed_endpoints,43492
 liskeard_vd-base,wire_length_um,288191
+liskeard_vd-eco_1_1-base,bench_symbols_per_cycle,2
+liskeard_vd-eco_1_1-base,cell_area_um2,8653.1
+liskeard_vd-eco_1_1-base,core_area_um2,22632.8
+liskeard_vd-eco_1_1-base,die_area_um2,23328
+liskeard_vd-eco_1_1-base,excepted_endpoints,8
+liskeard_vd-eco_1_1-base,exceptions,6
+liskeard_vd-eco_1_1-base,hold_slack_ns,0.012281
+liskeard_vd-eco_1_1-base,max_delays_ns,0.851
+liskeard_vd-eco_1_1-base,period_ns,0.851
+liskeard_vd-eco_1_1-base,power_mw,226.227
+liskeard_vd-eco_1_1-base,setup_slack_ns,0.017797
+liskeard_vd-eco_1_1-base,synth_cells,49739
+liskeard_vd-eco_1_1-base,timed_endpoints,43428
+liskeard_vd-eco_1_1-base,wire_length_um,288019
+liskeard_vd-eco_1_1-revised,bench_symbols_per_cycle,2
+liskeard_vd-eco_1_1-revised,cell_area_um2,8404.47
+liskeard_vd-eco_1_1-revised,core_area_um2,20554.3
+liskeard_vd-eco_1_1-revised,die_area_um2,21254.4
+liskeard_vd-eco_1_1-revised,excepted_endpoints,8
+liskeard_vd-eco_1_1-revised,exceptions,6
+liskeard_vd-eco_1_1-revised,hold_slack_ns,0.011903
+liskeard_vd-eco_1_1-revised,max_delays_ns,0.851
+liskeard_vd-eco_1_1-revised,period_ns,0.851
+liskeard_vd-eco_1_1-revised,power_mw,224.851
+liskeard_vd-eco_1_1-revised,setup_slack_ns,0.032898
+liskeard_vd-eco_1_1-revised,synth_cells,49739
+liskeard_vd-eco_1_1-revised,timed_endpoints,43428
+liskeard_vd-eco_1_1-revised,wire_length_um,288412
 liskeard_vd-revised,bench_symbols_per_cycle,2
 liskeard_vd-revised,cell_area_um2,8411.06
 liskeard_vd-revised,core_area_um2,20554.3

@@ -1,5 +1,6 @@
 # The revised outline's whole run holds its logic to the ECO'd base, so its placement against its own
-# routed 1.0 layout is judged by this second configuration, run with --only frozen,goals.
+# routed 1.0 layout is judged by this second configuration, run with --only
+# lock,design,bench,placement,frozen,goals, since the locked goals need the bench's and the placement's figures.
 include = ["signoff/liskeard_vd.limits.toml", "signoff/block.toml", "signoff/power_revised.toml",
   "signoff/eco_1_1_frozen_revised.toml"]
 design = "build/eco/design.json"

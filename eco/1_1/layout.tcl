@@ -217,7 +217,14 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $rerouted] nets routed again"
 
-global_route -end_incremental
+file delete -force $build_dir/eco_netlist.congestion.rpt
+global_route -end_incremental -congestion_report_file $build_dir/eco_netlist.congestion.rpt
+set overflow 0
+if {[file exists $build_dir/eco_netlist.congestion.rpt]} {
+  set file [open $build_dir/eco_netlist.congestion.rpt]
+  set overflow [regexp -all -line {^violation type} [read $file]]
+  close $file
+}
 
 # the report takes the routing stage's name, which the timing ECO stage reads for its markers
 file delete -force $build_dir/7_droute.drc.rpt
@@ -254,7 +261,7 @@ close $file
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 report_checks -path_delay max -corner slow -group_path_count 5 > $build_dir/8_finish.setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 > $build_dir/8_finish.hold.rpt
-record_figures eco_netlist router_violations $violations cells_added [llength $added] \
+record_figures eco_netlist overflow $overflow router_violations $violations cells_added [llength $added] \
   cells_removed [llength $removed] nets_rerouted [llength $rerouted]
 
 # the netlist as the layout now holds it, which make compares with the patched netlist
