@@ -44,8 +44,8 @@ bench: eco-src
 function: synth
 	signoff run $(SIGNOFF_CONFIG) --only lock,function --out build/signoff_function
 
-sizes:
-	SIM_RUN='$(SIM_GATE_RUN)' tests/sizes/run
+# the model against the 1.1 RTL, in the patched copy of the sources
+sizes: eco-sizes
 
 # synthesis
 SYNTH_DIR = build/synth

@@ -7,68 +7,93 @@ pair), with eight block-parallel sliding-window Viterbi decoders, each with
 three register-file macros, and an AXI4-Lite register port on a synchronous
 half-rate clock. It is one flat level, liskeard_vd, in ASAP7, delivered in a
 base outline and a revised, shorter one for the grown crosstalk canceller to
-the south.
+the south. Release 1.1, the current one, removes the registers' read side
+effects by an ECO on the routed release 1.0 layouts.
 
 ![routed base layout](doc/layout.png)
 
 ## Targets and results
 
-The figures below come from the whole sign-off runs recorded in
-`runs/signoff.csv`, on layouts built by make from the tree of commit
-8f7161a (RTL frozen at ff2db60; `runs/signoff.rst`, `runs/relayout.rst`),
-and the release run of commit c706659 from a clean checkout repeated each of
-them (`runs/release.rst`).
+The figures below are those of release 1.1. They come from the whole
+sign-off runs recorded in `runs/signoff.csv` (names
+liskeard_vd-eco_1_1-base and liskeard_vd-eco_1_1-revised), on layouts built
+by make from the tree of commit 8839016 (`runs/eco_1_1.rst`).
 Setup is at the slow corner (SS, 5% OCV, 10% on the typical-only register
 files), hold at the fast one.
 
 | target | specification | base | revised |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks) | SIGNOFF PASS (29 checks, frozen included) |
-| core clock | 851 ps | setup +17.8 ps, hold +16.6 ps | setup +32.9 ps, hold +11.9 ps |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks, frozen included) | SIGNOFF PASS (29 checks, frozen included) |
+| core clock | 851 ps | setup +17.8 ps, hold +12.3 ps | setup +32.9 ps, hold +11.9 ps |
 | AXI clock | 1702 ps, synchronous | in the same runs | in the same runs |
 | throughput | 2 symbols a cycle | 2.00 (bench workload) | same RTL |
 | uncertainty | setup 25 ps core, 50 ps AXI, hold 8 ps | as specified, plus 20 ps pin skew between the clocks | same |
 | port budgets | eq 340 ps in, pcs 425 ps out, AXI 850 ps | met; port skew 7.9 ps | met; port skew 9.6 ps |
 | outline | 2:1, long side north; die area goal | 216.000 x 108.000 um, 23,328 um2 | 216.000 x 98.400 um (9.600 um strip), 21,254.4 um2 |
-| utilization | 60% base, 66% revised | 60.6% | 65.5% |
+| utilization | 60% base, 66% revised | 60.6% | 65.4% |
 | routing layers | signals M1 to M7, grid on M8 and M9 | M2 to M7, 0 router violations | same |
 | SLVT share | at most 35% of cells | 4.5% | 4.5% |
 | static IR drop | at most 3% per rail | 2.09% | 2.03% |
-| cells | at most 100,000 synthesized | 49,807 (DECODERS = 8) | the base's closed netlist |
+| cells | at most 100,000 synthesized | 49,739 (DECODERS = 8) | the base's closed netlist |
 | SRAM macros | one ring, survivor and reverse file per decoder | 24 at 8 decoders | same |
-| frozen netlist | revised equal to base, pins kept | reference | logic and pin order: 0 changes |
+| frozen netlist | revised equal to base, pins kept | reference | logic and pin order: 0 changes against the ECO'd base |
+| ECO placement | 1.0 layout kept | 0 cells moved or resized; 25 added, 47 removed | 0 moved or resized; 25 added, 45 removed |
 | pins | north and west from the north-west corner, south x kept | reference | equal to 1 nm (`scripts/compare_pins`) |
 
 The requirements' 77,000 cells and 18 macros were estimates for six
 decoders. The first synthesis gave 49,807 cells at eight decoders, the
 largest accepted size (`runs/synthesis.rst`), and the specification's
-bound is twice that; nothing was padded or cut.
-Sign-off puts the workload's power at 227 mW, of which 193 mW are the
+bound is twice that; nothing was padded or cut. The 1.1 RTL synthesizes
+to 49,739 cells, but the layouts carry the 1.0 closed netlist with the
+ECO's patch, not that synthesis.
+Sign-off puts the workload's power at 226 mW, of which 193 mW are the
 register files: their Liberty gives 6.3 mW each and sign-off adds the
 specified 2.5, 1.5 or 0.8 mW on top. The grid is sized for that figure
 (`runs/supply_grid.rst`), so the drop would be lower at the specified
 macro powers alone. The register files' timing and power views are typical
 only, so paths through them and their power are estimates.
 
+## Release 1.1
+
+Release 1.1 changes the register map alone, so that no read changes a
+register (`doc/interface.rst`, "Changes from release 1.0"):
+
+- SYMBOL_COUNT counts freely from the core reset, modulo 2^32. Reads and
+  writes change nothing, so software takes the difference of two reads.
+- MARGIN is cleared by a write of any value and by the core reset, never by
+  a read.
+
+Everything else an integrator sees is as in release 1.0: the ports, the pin
+order and pin shapes, the outline, the supply grid and its feed points, the
+other registers and the reset and flush rules. The hand-off views, timing
+models included, are written again from the ECO'd layouts, which meet the
+same port budgets (the base model gives 484 ps from core_clk to pcs_valid
+at SS, clock tree included). The scan chains lose 16 flops,
+so test programs need the 1.1 chain table (`doc/integration.rst`, "Release
+1.1").
+
+The change was made as a late ECO on the routed 1.0 databases: a scripted
+netlist patch of each outline's closed netlist (16 registers and 31 gates
+removed on base, 25 tie cells added, one gate input tied to rectify the
+command logic), proved equal to the 1.1 RTL, taken onto the routed layout
+with no cell of the 1.0 layout moved, and routed again on the 71 nets whose
+pins changed. `rtl/` and the flow keep the frozen 1.0 design; the RTL and
+bench changes are the patches in `eco/1_1/`, which make applies to a copy of
+the sources. `runs/eco_1_1.rst` has the patch by cell, the proofs and the
+before-and-after figures.
+
+Signed off: both ECO'd outlines, SIGNOFF PASS on every check in whole runs,
+with placement, pins and outline held to each outline's 1.0 layout, the
+revised logic held to the ECO'd base, and every own check passing.
+
 ## Release 1.0
 
-Release 1.0 is commit c706659. From a fresh clone of it with an empty build
-folder, `make signoff` rebuilt both outlines from the RTL to GDS, ECO stages
-and hand-off views included, and gave SIGNOFF PASS for base (29 checks) and
-revised (30 checks, frozen included), with every own check passing, in 54
-minutes; `make release` (`signoff run --release`) then passed for both
-outlines (`runs/release.rst`). The figures repeated the recorded ones
-exactly.
+Release 1.0 is commit c706659, and it stays buildable from that commit. From
+a fresh clone of it, `make signoff` and `make release` gave SIGNOFF PASS for
+both outlines (`runs/release.rst`).
 
-Signed off: both outlines at every target below, from the clean build.
-Open, with figures: three of the four surviving mutants rest on property
-proofs from reset rather than on an equivalence proof, the RTL's spread
-assertion stands at 64 against a derived largest spread of 48, and every
-figure through the register files rests on their typical-only views (see
-Status).
-
-To rebuild: clone, link `build/` to an empty folder, and run `make signoff`
-and then `make release`. The tools each step needs are in
+To rebuild the current release: clone, link `build/` to an empty folder, and
+run `make signoff` and then `make release`. The tools each step needs are in
 [tools/README.rst](tools/README.rst); sign-off is the installed `signoff`
 command (1.6d).
 
@@ -76,38 +101,49 @@ command (1.6d).
 
 Closed:
 
-- Both outlines pass every sign-off check in whole runs of the installed
-  `signoff` command, the goals on each outline's die area included. The
-  revised layout is built from the base's closed netlist, with the base's
-  scan chains, and sign-off's frozen check proves its logic and pin order
-  equal to the base's final layout.
-- The project's own checks pass on both outlines: scan shift through all
-  eight chains (the revised netlist against the base's chain table), the
-  four-state run after reset, utilization, clock insertion (axi_clk within
-  20 ps of core_clk), floorplan and scan targets, the routed-layout gate
-  (which now fails on a cell that drives nothing), the SLVT share, the pin
-  comparison, the hand-off read-backs, the spread bound and the mutant
+- Both ECO'd outlines pass every sign-off check in whole runs of the
+  installed `signoff` command, the goals on each outline's die area and on
+  the ECO's moved and resized cells included. The revised layout carries the
+  base's closed netlist with the same patch, and sign-off's frozen check
+  proves its logic and pin order equal to the ECO'd base. A second
+  configuration proves the revised outline's placement equal to its own 1.0
+  layout but for the cells that the patch removes.
+- Both patched netlists, the 1.1 synthesized netlist and both ECO'd
+  layouts' netlists are proved equal to the 1.1 RTL, and a patch with its
+  rectification tie flipped is found unequal.
+- The project's own checks pass on both ECO'd outlines: scan shift through
+  all eight chains against the 1.1 chain table, the four-state run after
+  reset, utilization, clock insertion (axi_clk within 20 ps of core_clk),
+  floorplan and scan targets, the routed-layout gate, the SLVT share, the
+  pin comparison, the hand-off read-backs, the spread bound and the mutant
   proofs. Each fails on its damaged input.
-- The bench passes its twelve runs, with 98.5% line and 98.4% branch
-  coverage and 28 of 30 (18 of 20 control) mutants caught. The RTL matches
-  the reference model at every DECODERS from 3 to 8.
+- The 1.1 bench passes its twelve runs, with 98.5% line and 98.4% branch
+  coverage and 28 of 30 (18 of 20 control) mutants caught; every new check
+  fails on the 1.0 RTL. The RTL matches the reference model at every
+  DECODERS from 3 to 8.
 - The largest path-metric spread that any input gives is 48
   (`tests/cases/spread_bound.py`, specification, Metric bound), and the
   bench drives every decoder's MARGIN to exactly 48.
-- `make handoff` writes and reads back every view of both outlines
+- `make handoff` writes and reads back every view of both ECO'd outlines
   (`doc/integration.rst`).
 
 Open and noted:
 
-- Four mutants survive sign-off's mutant check, since no input shows them
-  at eight decoders. The equivalence run proves mutant 5 (the branch
-  metric's top index) equal to the design. On mutants 19 (a read of word 25
-  that would also clear word 29's flag), 92 (the margin select reloaded on
-  every AXI edge) and 102 (an inverted hold register of the branch metric)
-  it gave no answer, because each is harmless only in states reachable from
-  reset; property proofs from reset (`make mutant-proofs`) show that they
-  never change a value the design reads, but they are not an equivalence
-  proof of the whole design.
+- Four mutants survive sign-off's mutant check on the 1.1 RTL, the same
+  four as in 1.0, since no input shows them at eight decoders. The
+  equivalence run proves mutant 5 (the branch metric's top index) equal to
+  the design. On mutants 19 (a read of word 25 that would also clear word
+  29's flag), 92 (the margin select reloaded on every AXI edge) and 102 (an
+  inverted hold register of the branch metric) it gave no answer, because
+  each is harmless only in states reachable from reset; property proofs from
+  reset (`make eco-mutant-proofs`) show that they never change a value the
+  design reads, but they are not an equivalence proof of the whole design.
+- The top-level bench cannot show that a step wins over a MARGIN clear in
+  the same core cycle, since the specification fixes no step latency at the
+  ports; the decoder unit bench (`make eco-unit`) checks it at the decoder's
+  pins. The wrap of SYMBOL_COUNT at 2^32 is not reached in simulation.
+- The patch leaves 25 cells with a tied input, as a netlist ECO does; they
+  are proved equal to the 1.1 RTL and pass sign-off's structure check.
 - The RTL keeps its assertion on the spread bound of 64, above the derived
   48.
 - The scan shift simulation runs in the four-state simulator; the same
@@ -127,20 +163,24 @@ it needs.
 
 | command | what it does |
 |---|---|
-| `make bench` | the testbench through sign-off's function checks |
-| `make sizes` | the RTL against the reference model at DECODERS 3 to 8 |
-| `make synth` | synthesis at full size, with the SLVT share |
-| `make flow-gds` | both outlines from floorplan to GDS |
+| `make eco-src` | the 1.1 sources: a copy of `rtl/`, `model/`, `tb/` and `tests/` with the patches of `eco/1_1/` |
+| `make bench` | the 1.1 testbench through sign-off's function checks |
+| `make sizes` | the 1.1 RTL against the reference model at DECODERS 3 to 8 |
+| `make synth`, `make eco-synth` | synthesis of the 1.0 and the 1.1 RTL at full size, with the SLVT share |
+| `make flow-final` | both 1.0 outlines from floorplan to the ECO stage |
+| `make eco-equivalence` | the 1.1 netlist patch of both outlines, proved equal to the 1.1 RTL |
+| `make eco-gds` | the ECO on both routed 1.0 layouts, to GDS and the marked picture |
 | `make checks` | the project's own checks, each with the damaged input that must fail it |
 | `make handoff` | the hand-off views of both outlines, each read back |
-| `make signoff` | every level from a clean checkout to GDS and the hand-off views, then `signoff run` for both outlines and the own checks |
-| `make release` | `signoff run --release` for both outlines, after `make signoff` |
+| `make signoff` | every level from a clean checkout to GDS and the hand-off views, the ECO included, then `signoff run` for both ECO'd outlines, the revised placement check and the own checks |
+| `make release` | `signoff run --release` for both ECO'd outlines, after `make signoff` |
 | `.ci/run` | what CI runs on every landing |
 
 Every stage saves its database under `build/` and is redone only when the
 content of its inputs changes. The revised outline is laid out from the
-base's final netlist, so make builds the base first. `make handoff` writes
-the hand-off views of each outline to `build/handoff/VARIANT/` (routed
+base's final netlist, so make builds the base first. The 1.0 layouts stand
+in `build/flow/`, the ECO'd ones in `build/eco/`. `make handoff` writes
+the hand-off views of each ECO'd outline to `build/handoff/VARIANT/` (routed
 database and DEF, GDS, abstract LEF, SS, TT and FF Liberty, netlist, SPEF,
 an SDC for each mode, the chain table, pin orders and sign-off
 configuration, listed in `views.sha256`). The constraints are in
@@ -157,6 +197,7 @@ configurations in `signoff/`.
 | `tb/`, `tests/` | the testbench, the size test, the decoder unit bench, scan shift and four-state runs, test cases |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | the layout stages, pin orders, outlines and make rules |
+| `eco/` | the 1.1 ECO: RTL and bench patches, the netlist patch, the ECO's layout stage and its make rules |
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration, the locked limits and the per-outline feed points |
 | `runs/` | the table of runs and a record of each run that decided something |
