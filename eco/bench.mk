@@ -53,9 +53,11 @@ $(ECO_MUTANT_DIR)/%.observer/passed: $(ECO_SRC)/ready
 	grep -h "DONE" $(@D)/sby.log
 	touch $@
 
-# The copy's scripts work from the copy's root, so the netlist is named from there.
-eco-xprop: $(ECO_SYNTH_DIR)/$(TOP).v $(ECO_SRC)/ready
+# The copy's scripts work from the copy's root, so the netlists are named from there. The routed netlists
+# of both ECO'd outlines are checked too.
+eco-xprop: $(ECO_SYNTH_DIR)/$(TOP).v $(ECO_SRC)/ready $(foreach variant,$(ECO_VARIANTS),$(ECO_DIR)/$(variant)/final.v)
 	SIM_RUN='$(SIM_GATE_RUN)' XPROP_NETLIST=$(shell realpath -m --relative-to=$(ECO_SRC) $(ECO_SYNTH_DIR)/$(TOP).v) \
+	  XPROP_LAYOUT="$(foreach variant,$(ECO_VARIANTS),$(shell realpath -m --relative-to=$(ECO_SRC) $(ECO_DIR)/$(variant)/final.v))" \
 	  $(ECO_SRC)/tests/xprop/run
 
 # the decoder unit bench, where a MARGIN clear meets a step in the same cycle at the decoder's pins
