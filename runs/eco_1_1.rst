@@ -220,7 +220,9 @@ figure within one point, which fails on a layout that lost half its cells),
 utilization (60.6% and 65.4%), clock insertion (axi_clk less core_clk 5.2 and
 -6.5 ps on base, 1.1 and -6.1 ps on revised), the SLVT share (4.5% on both),
 the pin comparison between the outlines, the four-state run after reset on
-the 1.1 RTL and netlist, the hand-off views of both outlines with every
+the 1.1 RTL, its synthesized netlist and both ECO'd layouts' netlists (where
+scan_out, driven by each chain's last flop, is left to the shift
+simulation), the hand-off views of both outlines with every
 read-back, and the hand-off read-backs' failures on damaged views.
 
 Not run or not judged

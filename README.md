@@ -113,7 +113,7 @@ Closed:
   rectification tie flipped is found unequal.
 - The project's own checks pass on both ECO'd outlines: scan shift through
   all eight chains against the 1.1 chain table, the four-state run after
-  reset, utilization, clock insertion (axi_clk within 20 ps of core_clk),
+  reset (RTL, synthesized netlist and both layouts' netlists), utilization, clock insertion (axi_clk within 20 ps of core_clk),
   floorplan and scan targets, the routed-layout gate, the SLVT share, the
   pin comparison, the hand-off read-backs, the spread bound and the mutant
   proofs. Each fails on its damaged input.
