@@ -1,5 +1,130 @@
+Releases
+========
+
+Each release was built from a fresh clone of its commit with an empty build
+folder, a new link to a folder under /var/cache, and every router session
+ran at 8 threads, as ``tools/tools.mk`` pins it.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 6369347. ``make signoff`` ran end to end in 79
+minutes: synthesis of the frozen 1.0 RTL, both 1.0 outlines from floorplan
+to their ECO stage (base first), the 1.1 sources and their synthesis, the
+netlist patch of both outlines with its equivalence runs, the ECO on both
+routed 1.0 layouts to GDS, the hand-off views of both ECO'd outlines with
+their read-backs, a whole ``signoff run`` of each ECO'd outline, the revised
+outline's placement check against its 1.0 layout, and the project's own
+checks. ``make release`` then ran ``signoff run --release`` for each ECO'd
+outline, in 37 minutes. The machine ran nothing else meanwhile.
+
+Verdicts
+~~~~~~~~
+
+``make signoff``::
+
+    SIGNOFF PASS liskeard_vd-eco_1_1-base: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS liskeard_vd-eco_1_1-revised: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PARTIAL liskeard_vd-eco_1_1_placement-revised (not signed off): 6 passed; not run: ...
+
+The third run is the revised outline's placement check, which runs only
+lock, design, bench, placement, frozen and goals by design, and passed all
+six.
+
+``make release``::
+
+    SIGNOFF PASS liskeard_vd-eco_1_1-base: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL liskeard_vd-eco_1_1-revised (not signed off): 29 passed; failed: mutants; not applicable: ...
+            error run: the bench did not start: prlimit: failed to execute .../mutants/bench0/test=registers.sh:
+            Text file busy
+
+The revised run's mutant check stopped before its first mutant, when
+sign-off could not start its own copy of the bench, a script that it had
+just written. Every other check of that run passed, and the same check had
+passed on the same sources in both runs of ``make signoff``, in the base
+release run and in the CI run below. The same command, repeated on the same
+build at once, passed in 18 minutes::
+
+    signoff run signoff/eco_1_1.toml -D variant=revised --release --out build/signoff_release/revised
+    SIGNOFF PASS liskeard_vd-eco_1_1-revised: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both whole runs include the record check, which held the main figures to
+``runs/signoff.csv`` as recorded from the working build
+(``runs/eco_1_1.rst``). Every figure came out equal to the recorded one:
+setup +17.8 ps and hold +12.3 ps on base, setup +32.9 ps and hold +11.9 ps on
+revised, drops of 2.09% and 2.03% on the worse rail. The ECO'd DEF of each
+outline was byte for byte the one of the working build.
+
+CI
+~~
+
+``.ci/run`` ran on a fresh clone of commit e465d0f with an empty HOME, while
+the machine also built the first, abandoned release candidate. It gave
+18 passed, 0 failed, in 44 minutes, of which the 1.0 flow took 11.5, the
+patch and its proofs 5.3, the ECO 2.1 and sign-off's mutants 3.6. The commits
+after e465d0f change only the four-state check, which CI does not run, and
+the documents.
+
+Netlist patch and ECO
+~~~~~~~~~~~~~~~~~~~~~
+
+From the log of ``make signoff``::
+
+    base     patched netlist equal to the 1.1 RTL, exit 0 after 40 s
+    revised  patched netlist equal to the 1.1 RTL, exit 0 after 42 s
+    1.1 synthesized netlist equal to the 1.1 RTL, exit 0 after 31 s
+    eco: 25 cells added, 47 removed, 0 resized          base
+    eco: 71 nets routed again                           base
+    eco: 25 cells added, 45 removed, 0 resized          revised
+    eco: 69 nets routed again                           revised
+    netlist_edits: PASS same cells and connections      both
+
+Own checks
+~~~~~~~~~~
+
+From the log of ``make signoff``::
+
+    SLVT share 13.37% PASS (limit 35%)                        1.0 synthesized netlist
+    SLVT share 14.08% PASS (limit 35%)                        1.1 synthesized netlist
+    SLVT share 4.47% PASS (limit 35%)                         base ECO'd layout
+    SLVT share 4.51% PASS (limit 35%)                         revised ECO'd layout
+    base flow_gate: PASS
+    revised flow_gate: PASS
+    utilization: 60.6%, target 60% within 1.0 points          base
+    utilization: 65.4%, target 66% within 1.0 points          revised
+    clock_insertion: slow axi_clk less core_clk 5.2 ps, fast -6.5 ps, within the limit of 20 ps    base
+    clock_insertion: slow axi_clk less core_clk 1.1 ps, fast -6.1 ps, within the limit of 20 ps    revised
+    check_floorplan: PASS                                     base and revised
+    compare_pins: PASS, outlines 108.0 and 98.4 um high
+    PASS shift through every chain of build/eco/base/final.v
+    PASS shift through every chain of build/eco/revised/final.v
+    PASS RTL has no unknown control output after reset
+    PASS ../synth/liskeard_vd.v has no unknown control output after reset
+    PASS ../base/final.v has no unknown control output after reset
+    PASS ../revised/final.v has no unknown control output after reset
+    handoff-fails: every read-back failed on its damaged view
+    largest path-metric spread: 48
+    word_first_held_inverted: exit 1                          the equivalence run fails on a visible mutant
+    exit 1 after 139 s                                        the patch with its rectification tie flipped
+
+Every damaged case failed as it must: the SLVT-heavy netlist (66.67%), cut
+and swapped chains, the four-state run without one reset, the gate's,
+floorplan's and hand-off's damaged copies, the floorplan check's routed
+bound on a layout that lost half its cells (41.2%), and the wrong patch.
+
+Not run or not judged
+~~~~~~~~~~~~~~~~~~~~~
+
+As in release 1.0, figures through the register files rest on their
+typical-only views, the kit has no antenna rules and no current-density
+limits, and the DRC deck ran on 49 of the die's 242 windows. The property
+proofs of three mutants hold from reset and are not equivalence proofs of
+the whole design. The 1.0 layouts were rebuilt as the ECO's start and not
+signed off again here; release 1.0 stays reproducible from its own commit.
+
+
 Release 1.0
-===========
+-----------
 
 The release was built from a fresh clone of commit c706659 with an empty
 build folder, a new link to a folder under /var/cache. ``make signoff`` ran
@@ -12,7 +137,7 @@ ran ``signoff run --release`` for each outline. Every router session ran at
 8 threads, as ``tools/tools.mk`` pins it.
 
 Verdicts
---------
+~~~~~~~~
 
 ``make signoff``::
 
@@ -32,7 +157,7 @@ figure came out equal to the recorded one: setup +17.8 ps and hold
 for line to those of the working build.
 
 Own checks
-----------
+~~~~~~~~~~
 
 From the log of ``make signoff``::
 
@@ -63,7 +188,7 @@ SPEF annotation of every net with a driver and a load (65,299 base, 61,765
 revised) and the GDS equal to the DEF streamed again on every layer.
 
 Not run or not judged
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 The register files' views are typical only, so every figure of a path or of
 power through them is an estimate. The kit has no antenna rules and no

@@ -16,3 +16,5 @@ release_1.0,base,216.000 x 108.000,49807,9_eco,7.4,0,17.0,1,0,13597,60.6,clean b
 release_1.0,revised,216.000 x 98.400,49807,9_eco,27.2,0,12.7,0,0,13348,65.5,clean build of c706659: SIGNOFF PASS and --release PASS
 eco_1_1,base,216.000 x 108.000,49739,9_eco,7.3,0,12.4,4,0,13590,60.6,netlist ECO on the routed 1.0 layout: 25 cells added and 47 removed; SIGNOFF PASS
 eco_1_1,revised,216.000 x 98.400,49739,9_eco,27.2,0,12.7,1,0,13341,65.4,netlist ECO on the routed 1.0 layout: 25 cells added and 45 removed; SIGNOFF PASS
+release_1.1,base,216.000 x 108.000,49739,9_eco,7.3,0,12.4,4,0,13590,60.6,clean build of 6369347: SIGNOFF PASS and --release PASS
+release_1.1,revised,216.000 x 98.400,49739,9_eco,27.2,0,12.7,1,0,13341,65.4,clean build of 6369347: SIGNOFF PASS; --release PASS on its second run

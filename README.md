@@ -17,7 +17,9 @@ effects by an ECO on the routed release 1.0 layouts.
 The figures below are those of release 1.1. They come from the whole
 sign-off runs recorded in `runs/signoff.csv` (names
 liskeard_vd-eco_1_1-base and liskeard_vd-eco_1_1-revised), on layouts built
-by make from the tree of commit 8839016 (`runs/eco_1_1.rst`).
+by make from the tree of commit 8839016 (`runs/eco_1_1.rst`), and the
+release run of commit 6369347 from a clean checkout repeated each of them
+(`runs/release.rst`).
 Setup is at the slow corner (SS, 5% OCV, 10% on the typical-only register
 files), hold at the fast one.
 
@@ -81,6 +83,17 @@ pins changed. `rtl/` and the flow keep the frozen 1.0 design; the RTL and
 bench changes are the patches in `eco/1_1/`, which make applies to a copy of
 the sources. `runs/eco_1_1.rst` has the patch by cell, the proofs and the
 before-and-after figures.
+
+Release 1.1 is commit 6369347. From a fresh clone of it with an empty build
+folder, `make signoff` rebuilt the 1.0 layouts, made the ECO on both, wrote
+the hand-off views and gave SIGNOFF PASS for both ECO'd outlines (30 checks
+each, the record included), with the revised placement check and every own
+check passing, in 79 minutes. `make release` (`signoff run --release`)
+passed for base; on revised its mutant check stopped once because sign-off
+could not start its own bench script ("Text file busy"), and the same
+command, repeated at once, passed (`runs/release.rst`). The figures repeated
+the recorded ones exactly, and the ECO'd DEFs were those of the working
+build byte for byte.
 
 Signed off: both ECO'd outlines, SIGNOFF PASS on every check in whole runs,
 with placement, pins and outline held to each outline's 1.0 layout, the
