@@ -84,7 +84,7 @@ gates of the clock-gate enables, eight OA211 and AO33 gates, and
 Equivalence
 -----------
 
-The project's equivalence run (``tools/eqcheck.sh``, scan held off, 4
+The project's equivalence run (the equivalence script in ``tools/``, scan held off, 4
 threads) proved each patched netlist equal to the 1.1 RTL, with the 1.1
 synthesis as hints. The same run proved the 1.1 synthesized netlist equal to
 the same RTL, so the patched and synthesized netlists are equal. Later in
