@@ -2,7 +2,7 @@ TOP = liskeard_vd
 # the decoder count; 'rtl' keeps the RTL's own default, which sign-off also reads
 DECODERS ?= rtl
 VARIANT ?= base
-# release 1.1: the ECO of eco/1_1 on the frozen 1.0 layouts, judged against the patched sources
+# release 1.1: the ECO of eco/1_1 on the frozen 1.0 layouts, judged against the RTL of rtl/
 SIGNOFF_CONFIG = signoff/eco_1_1.toml
 
 include tools/tools.mk
@@ -30,7 +30,10 @@ $(STAMPS)/%.sum: FORCE
 	@{ sha256sum $(sort $($*_INPUTS)); echo '$($*_SETTINGS)'; } | sha256sum > $@.next
 	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
 
-.PHONY: spread-bound scan-sim xprop all lint bench function sizes synth synth-sizes equivalence early checks check-slvt check-slvt-layout check-slvt-fails signoff release ci clean-synth
+# release 1.0's RTL, which synthesis and the flow read, derived from rtl/
+include eco/release_1_0.mk
+
+.PHONY: spread-bound scan-sim all lint bench function sizes synth synth-sizes equivalence early checks check-slvt check-slvt-layout check-slvt-fails signoff release ci clean-synth
 all: synth
 
 # lint
@@ -38,29 +41,29 @@ lint:
 	$(LINT_RUN)
 
 # function: the testbench through sign-off, and the model against the RTL at every accepted size
-bench: eco-src
+bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
 
-function: synth
+function: eco-synth
 	signoff run $(SIGNOFF_CONFIG) --only lock,function --out build/signoff_function
 
-# the model against the 1.1 RTL, in the patched copy of the sources
 sizes: eco-sizes
 
-# synthesis
+# synthesis of release 1.0, whose closed netlist the layouts carry
 SYNTH_DIR = build/synth
-synth_INPUTS = $(RTL) $(SDC) tools/synth.tcl
+synth_INPUTS = $(RTL_1_0) $(SDC) tools/synth.tcl
 synth_SETTINGS = DECODERS=$(DECODERS) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_AIM=$(SYNTH_AIM) $(SYNTH_VERSION)
+$(STAMPS)/synth.sum: $(RELEASE_1_0_DIR)/checked
 
 $(SYNTH_DIR)/$(TOP).v: $(STAMPS)/synth.sum
 	mkdir -p $(SYNTH_DIR)
-	$(call SYNTH_RUN,$(SYNTH_DIR),$(DECODERS),$(RTL)) || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
+	$(call SYNTH_RUN,$(SYNTH_DIR),$(DECODERS),$(RTL_1_0)) || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 	tclsh scripts/slvt_share.tcl $@ | tee $(SYNTH_DIR)/slvt_share.txt
 
 synth: $(SYNTH_DIR)/$(TOP).v
 
-# trial sizes, each in a folder of its own
+# trial sizes of the RTL of rtl/, each in a folder of its own
 synth-size-%: FORCE
 	mkdir -p $(SYNTH_DIR)/decoders_$*
 	$(call SYNTH_RUN,$(SYNTH_DIR)/decoders_$*,$*,$(RTL)) || (tail -30 $(SYNTH_DIR)/decoders_$*/synth.log; exit 1)
@@ -68,19 +71,19 @@ synth-size-%: FORCE
 
 synth-sizes: $(foreach size,3 4 5 6 7 8,synth-size-$(size))
 
-# equivalence of the synthesized netlist with the RTL
-equivalence_synth_INPUTS = $(SYNTH_DIR)/$(TOP).v $(RTL) $(EQUIV_SCRIPT)
+# equivalence of the 1.0 synthesized netlist with the 1.0 RTL
+equivalence_synth_INPUTS = $(SYNTH_DIR)/$(TOP).v $(RTL_1_0) $(EQUIV_SCRIPT)
 equivalence_synth_SETTINGS = DECODERS=$(DECODERS) $(EQUIV_VERSION)
 $(STAMPS)/equivalence_synth.sum: $(SYNTH_DIR)/$(TOP).v
 
 build/equivalence/synth/passed: $(STAMPS)/equivalence_synth.sum
-	$(EQUIV_RUN) build/equivalence/synth $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/stages $(DECODERS) -- $(RTL)
+	$(EQUIV_RUN) build/equivalence/synth $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/stages $(DECODERS) -- $(RTL_1_0)
 	touch $@
 
-# equivalence of the last netlist that the flow wrote, with scan held off
+# equivalence of the last netlist that the 1.0 flow wrote with the 1.0 RTL, scan held off
 FLOW_DIR = build/flow/$(VARIANT)
 EQUIVALENCE_STAGE ?= 7_droute
-equivalence_last_INPUTS = $(FLOW_DIR)/$(EQUIVALENCE_STAGE).odb $(RTL) $(EQUIV_SCRIPT)
+equivalence_last_INPUTS = $(FLOW_DIR)/$(EQUIVALENCE_STAGE).odb $(RTL_1_0) $(EQUIV_SCRIPT)
 equivalence_last_SETTINGS = VARIANT=$(VARIANT) EQUIVALENCE_STAGE=$(EQUIVALENCE_STAGE) DECODERS=$(DECODERS) $(EQUIV_VERSION) $(PNR_VERSION)
 $(STAMPS)/equivalence_last.sum: $(FLOW_DIR)/$(EQUIVALENCE_STAGE).odb
 
@@ -88,7 +91,7 @@ build/equivalence/last_$(VARIANT)/passed: $(STAMPS)/equivalence_last.sum
 	mkdir -p $(@D)
 	printf 'read_db %s\nwrite_verilog %s\n' $(FLOW_DIR)/$(EQUIVALENCE_STAGE).odb $(@D)/netlist.v > $(@D)/write_netlist.tcl
 	$(PNR_RUN) $(@D)/write_netlist.tcl > $(@D)/write_netlist.log 2>&1
-	$(EQUIV_RUN) $(@D) $(@D)/netlist.v $(SYNTH_DIR)/stages $(DECODERS) scan -- $(RTL)
+	$(EQUIV_RUN) $(@D) $(@D)/netlist.v $(SYNTH_DIR)/stages $(DECODERS) scan -- $(RTL_1_0)
 	touch $@
 
 equivalence: build/equivalence/synth/passed
@@ -97,10 +100,10 @@ equivalence: build/equivalence/synth/passed
 -include flow/flow.mk
 -include flow/gate.mk
 -include flow/handoff.mk
--include tests/mutants/mutants.mk
 -include eco/eco.mk
 -include eco/bench.mk
 -include eco/patch.mk
+-include tests/mutants/mutants.mk
 
 .PHONY: floorplan place route final gds
 floorplan: flow-floorplan
@@ -139,15 +142,12 @@ spread-bound:
 	python3 tests/cases/spread_bound.py | tail -1
 	! python3 tests/cases/spread_bound.py --unhalved > build/spread_unhalved.log 2>&1
 
-xprop: $(SYNTH_DIR)/$(TOP).v
-	SIM_RUN='$(SIM_GATE_RUN)' tests/xprop/run
-
-checks: check-slvt-fails eco-checks flow-checks-fail eco-gate flow-gate-fails eco-scan-sim eco-xprop handoff-fails \
-  eco-mutant-proofs spread-bound eco-patch-fails eco-unit eco-checks-fail
+checks: check-slvt-fails release-1-0-rtl-fails eco-checks flow-checks-fail eco-gate flow-gate-fails eco-scan-sim \
+  eco-xprop handoff-fails mutant-proofs spread-bound eco-patch-fails eco-unit eco-checks-fail
 
 # every level from a clean checkout: the frozen 1.0 layouts, the 1.1 ECO on them to GDS, the hand-off views, then
 # sign-off of both ECO'd outlines, the revised outline's placement against its 1.0 layout, and the own checks
-signoff: flow-final eco-src eco-synth eco-equivalence eco-gds handoff
+signoff: flow-final eco-synth eco-equivalence eco-gds handoff
 	status=0; \
 	for variant in $(FLOW_VARIANTS); do \
 	  signoff run $(SIGNOFF_CONFIG) -D variant=$$variant || status=1; \

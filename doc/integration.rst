@@ -195,6 +195,9 @@ pins/\*.pins                all           ``flow/pins/`` as in the tree
 signoff/\*.toml             all           the outline's sign-off configuration as
                                           in the tree, with every file it includes
 signoff/includes.txt        all           which configuration includes which
+rtl.sha256                  all           the sha256 of every file of ``rtl/`` and
+                                          of ``design.json`` in the tree, read back
+                                          against the tree
 =========================== ============= ========================================== ==========================
 
 The database is in the router's own format, which OpenROAD cannot read, so

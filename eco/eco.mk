@@ -1,47 +1,24 @@
-# Release 1.1 is an ECO on the routed 1.0 databases. rtl/, tb/ and the flow keep the frozen 1.0
-# design, so that make rebuilds its databases; the change stands in the patches of eco/1_1/, which
-# are applied to a copy of the sources in build/eco/src.
+# Release 1.1 is an ECO on the routed 1.0 databases. rtl/ holds the 1.1 RTL, and the flow lays out the 1.0
+# RTL that eco/release_1_0.mk derives from it, so that make rebuilds the 1.0 databases.
 ECO_DIR = build/eco
-ECO_SRC = $(ECO_DIR)/src
-ECO_PATCHES = $(sort $(wildcard eco/1_1/*.patch))
-ECO_TREE = rtl model tb tests design.json
-ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
-
-# patched sources
-eco_src_INPUTS = $(shell find $(ECO_TREE) -type f -not -name '*.pyc') $(ECO_PATCHES) eco/eco.mk
-$(ECO_SRC)/ready: $(STAMPS)/eco_src.sum
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r $(ECO_TREE) $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 < $$patch || exit 1; done
-	touch $@
-
-$(ECO_RTL): $(ECO_SRC)/ready ;
-
-# the design file that sign-off reads from the project's root, with the copy's paths
-$(ECO_DIR)/design.json: $(ECO_SRC)/ready eco/design_json.py
-	python3 eco/design_json.py $(ECO_SRC) > $@
-
-.PHONY: eco-src eco-synth eco-sizes
-eco-src: $(ECO_SRC)/ready $(ECO_DIR)/design.json
 
 # synthesis of the 1.1 RTL: the reference of the netlist patch, and files.synth at sign-off
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
-eco_synth_INPUTS = $(ECO_RTL) $(SDC) tools/synth.tcl
-$(STAMPS)/eco_synth.sum: $(ECO_SRC)/ready
+eco_synth_INPUTS = $(RTL) $(SDC) tools/synth.tcl
 eco_synth_SETTINGS = $(synth_SETTINGS)
 
 $(ECO_SYNTH_DIR)/$(TOP).v: $(STAMPS)/eco_synth.sum
 	mkdir -p $(ECO_SYNTH_DIR)
-	$(call SYNTH_RUN,$(ECO_SYNTH_DIR),$(DECODERS),$(ECO_RTL)) || (tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1)
+	$(call SYNTH_RUN,$(ECO_SYNTH_DIR),$(DECODERS),$(RTL)) || (tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1)
 	grep -h "FLOW-040" $(ECO_SYNTH_DIR)/synth.log
 	tclsh scripts/slvt_share.tcl $@ | tee $(ECO_SYNTH_DIR)/slvt_share.txt
 
+.PHONY: eco-synth eco-sizes
 eco-synth: $(ECO_SYNTH_DIR)/$(TOP).v
 
-# the model against the 1.1 RTL at every accepted size, in the copy
-eco-sizes: $(ECO_SRC)/ready
-	SIM_RUN='$(SIM_GATE_RUN)' $(ECO_SRC)/tests/sizes/run
+# the model against the RTL at every accepted size
+eco-sizes:
+	SIM_RUN='$(SIM_GATE_RUN)' tests/sizes/run
 
 # Layout: the patched netlist is taken onto each outline's routed 1.0 database, its new cells are placed
 # in the fill nearest their place and the changed nets routed again (eco/1_1/layout.tcl); then the
@@ -139,9 +116,9 @@ eco-scan-sim: $(foreach variant,$(ECO_VARIANTS),$(ECO_DIR)/$(variant)/final.v $(
 
 # equivalence of each ECO'd layout's last netlist with the 1.1 RTL, scan held off
 define eco_final_equivalence
-eco_final_equivalence_$(1)_INPUTS = $(ECO_DIR)/$(1)/9_eco.odb $(ECO_SRC)/ready $(ECO_SYNTH_DIR)/$(TOP).v $(EQUIV_SCRIPT)
+eco_final_equivalence_$(1)_INPUTS = $(ECO_DIR)/$(1)/9_eco.odb $(RTL) $(ECO_SYNTH_DIR)/$(TOP).v $(EQUIV_SCRIPT)
 eco_final_equivalence_$(1)_SETTINGS = DECODERS=$(DECODERS) $(EQUIV_VERSION) $(PNR_VERSION)
-$(STAMPS)/eco_final_equivalence_$(1).sum: $(ECO_DIR)/$(1)/9_eco.odb $(ECO_SYNTH_DIR)/$(TOP).v $(ECO_SRC)/ready
+$(STAMPS)/eco_final_equivalence_$(1).sum: $(ECO_DIR)/$(1)/9_eco.odb $(ECO_SYNTH_DIR)/$(TOP).v
 endef
 $(foreach variant,$(ECO_VARIANTS),$(eval $(call eco_final_equivalence,$(variant))))
 
@@ -149,7 +126,7 @@ $(ECO_DIR)/%/final_equivalence/passed: $(STAMPS)/eco_final_equivalence_%.sum
 	mkdir -p $(@D)
 	printf 'read_db %s\nwrite_verilog %s\n' $(ECO_DIR)/$*/9_eco.odb $(@D)/netlist.v > $(@D)/write_netlist.tcl
 	$(PNR_RUN) $(@D)/write_netlist.tcl > $(@D)/write_netlist.log 2>&1
-	$(EQUIV_RUN) $(@D) $(@D)/netlist.v $(ECO_SYNTH_DIR)/stages $(DECODERS) scan -- $(ECO_RTL)
+	$(EQUIV_RUN) $(@D) $(@D)/netlist.v $(ECO_SYNTH_DIR)/stages $(DECODERS) scan -- $(RTL)
 	touch $@
 
 eco-equivalence-final: $(foreach variant,$(ECO_VARIANTS),$(ECO_DIR)/$(variant)/final_equivalence/passed)

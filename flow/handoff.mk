@@ -7,7 +7,10 @@ HANDOFF_THREADS = 4
 PYTHON_EXE ?= python3
 
 handoff_scripts = flow/handoff.mk flow/handoff.tcl flow/handoff_check.tcl flow/handoff_gds.py flow/handoff_config.py \
-  flow/gds.py
+  flow/gds.py scripts/check_sums.py
+
+# the release's RTL, listed by sum in the hand-off
+handoff_rtl = $(sort $(shell find rtl -type f)) design.json
 
 # The revised outline keeps the chains of the base's closed netlist, and with them the base's chain table.
 handoff_scan_table = $(firstword $(wildcard $(HANDOFF_LAYOUT)/$(1)/scan_chains.txt) $(HANDOFF_LAYOUT)/base/scan_chains.txt)
@@ -15,7 +18,7 @@ handoff_scan_table = $(firstword $(wildcard $(HANDOFF_LAYOUT)/$(1)/scan_chains.t
 define handoff_variant_stamps
 handoff_$(1)_INPUTS = $(handoff_scripts) $(HANDOFF_LAYOUT)/$(1)/9_eco.odb $(HANDOFF_LAYOUT)/$(1)/final.def \
   $(HANDOFF_LAYOUT)/$(1)/final.gds $(call handoff_scan_table,$(1)) $(wildcard flow/pins/*.pins) $(wildcard signoff/*.toml) \
-  $(flow_common)
+  $(handoff_rtl) $(flow_common)
 handoff_$(1)_SETTINGS = VARIANT=$(1) HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) HANDOFF_CONFIG=$(HANDOFF_CONFIG) HANDOFF_CORNERS=$(HANDOFF_CORNERS) HANDOFF_THREADS=$(HANDOFF_THREADS) $(flow_settings)
 $(STAMPS)/handoff_$(1).sum: $(HANDOFF_LAYOUT)/$(1)/9_eco.odb $(HANDOFF_LAYOUT)/$(1)/final.gds
 endef
@@ -31,7 +34,7 @@ handoff_pins = $(addprefix pins/,$(notdir $(wildcard flow/pins/*.pins)))
 handoff_read_back = log=$(handoff_work)/check_$(1).log; \
   { $(2); } > $$log 2>&1 || { grep -E "FAIL|ERROR|Error" $$log | head -20; exit 1; }; \
   ! grep -E "^\[ERROR|^Error" $$log || exit 1; \
-  grep -E "^handoff_(check|gds|config): " $$log | sed "s/^/$* /"; \
+  grep -E "^(handoff_(check|gds|config)|check_sums): " $$log | sed "s/^/$* /"; \
   printf '%s\n' $(3) >> $(handoff_work)/read_back.txt
 
 # The timing views are written from a copy of the constraints without set_driving_cell, because the
@@ -57,6 +60,8 @@ build/handoff/%/views.sha256: $(STAMPS)/handoff_%.sum
 	cp flow/pins/*.pins $(handoff_dir)/pins/
 	cp $(call handoff_scan_table,$*) $(handoff_dir)/scan_chains.txt
 	HANDOFF_CONFIG=$(HANDOFF_CONFIG) $(PYTHON_EXE) flow/handoff_config.py copy $* $(handoff_dir) | sed "s/^/$* /"
+	{ echo "# rtl/ and design.json of the release, by path from the project's root"; sha256sum $(handoff_rtl); } \
+	  > $(handoff_dir)/rtl.sha256
 
 # each view read back in a session of its own
 	$(call handoff_read_back,odb,$(handoff_env) HANDOFF_CHECK=odb HANDOFF_VIEW=$(handoff_dir)/$(TOP).odb \
@@ -84,6 +89,7 @@ build/handoff/%/views.sha256: $(STAMPS)/handoff_%.sum
 	  $(handoff_work)/restreamed.gds $(TOP),$(TOP).gds)
 	$(call handoff_read_back,config,HANDOFF_CONFIG=$(HANDOFF_CONFIG) $(PYTHON_EXE) flow/handoff_config.py check $* $(handoff_dir),\
 	  $$(sed "s/:.*//" $(handoff_dir)/signoff/includes.txt) signoff/includes.txt)
+	$(call handoff_read_back,rtl,$(PYTHON_EXE) scripts/check_sums.py $(handoff_dir)/rtl.sha256 .,rtl.sha256)
 
 # every file handed over, once each has been read back
 	cd $(handoff_dir) && find . -type f | sed "s|^\./||" | sort > $(CURDIR)/$(handoff_work)/handed.txt
@@ -106,8 +112,8 @@ handoff_base = build/handoff/base/$(TOP)
 # NAME COMMAND: the read-back must end in its own failure
 handoff_must_fail = log=$(handoff_damaged)/$(1).log; \
   if { $(2); } > $$log 2>&1; then echo "handoff-fails: $(1) passed"; exit 1; fi; \
-  grep -E "^handoff_(check|gds|config): FAIL " $$log | head -3 | sed "s/^/$(1): /"; \
-  grep -qE "^handoff_(check|gds|config): FAIL " $$log || { echo "handoff-fails: $(1) failed without a finding"; \
+  grep -E "^(handoff_(check|gds|config)|check_sums): FAIL " $$log | head -3 | sed "s/^/$(1): /"; \
+  grep -qE "^(handoff_(check|gds|config)|check_sums): FAIL " $$log || { echo "handoff-fails: $(1) failed without a finding"; \
     tail -5 $$log; exit 1; }
 
 handoff-fails: build/handoff/base/views.sha256
@@ -152,4 +158,6 @@ handoff-fails: build/handoff/base/views.sha256
 	  build/handoff_work/base/restreamed.gds $(TOP))
 	$(PYTHON_EXE) tests/cases/handoff_config_include_removed.py build/handoff/base $(handoff_damaged)/config
 	$(call handoff_must_fail,config,HANDOFF_CONFIG=$(HANDOFF_CONFIG) $(PYTHON_EXE) flow/handoff_config.py check base $(handoff_damaged)/config)
+	$(PYTHON_EXE) tests/cases/handoff_rtl_sum_changed.py build/handoff/base/rtl.sha256 $(handoff_damaged)/rtl.sha256
+	$(call handoff_must_fail,rtl,$(PYTHON_EXE) scripts/check_sums.py $(handoff_damaged)/rtl.sha256 .)
 	echo "handoff-fails: every read-back failed on its damaged view"

@@ -236,7 +236,8 @@ package vd_model_pkg;
     logic [15:0] decisions[$];
   } window_t;
 
-  // one stream at a time; margins and symbol counts carry over between streams
+  // one stream at a time; margins and symbol counts carry over between streams, and only the core
+  // reset (clear_registers) clears the counts
   class vd_model;
     int decoders;
     int block;
@@ -272,7 +273,7 @@ package vd_model_pkg;
       end
     endfunction
 
-    // later steps of the open windows count again from zero
+    // a MARGIN write; later steps of the open windows count again from zero
     function void clear_margin(input int d);
       margin_high[d] = 0;
       margin_low[d] = 0;
@@ -281,6 +282,11 @@ package vd_model_pkg;
           window_margin[n] = 0;
         end
       end
+    endfunction
+
+    // SYMBOL_COUNT once every decoded block has been sent
+    function logic [31:0] symbol_count(input int d);
+      return 32'(decoded_count[d]);
     endfunction
 
     function void start_stream();

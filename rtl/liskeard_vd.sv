@@ -119,7 +119,6 @@ module liskeard_vd #(
   // registers
   logic [DECODERS-1:0]       clock_gate;
   logic [DECODERS-1:0]       inject_command;
-  logic [DECODERS-1:0]       count_clear;
   logic [DECODERS-1:0]       margin_clear;
   logic [DECODERS-1:0]       inject_armed_column;
   logic [DECODERS-1:0][31:0] symbol_count_column;
@@ -153,7 +152,6 @@ module liskeard_vd #(
     .stop(stop),
     .clock_gate(clock_gate),
     .inject_command(inject_command),
-    .count_clear(count_clear),
     .margin_clear(margin_clear),
     .parity_error(parity_error),
     .inject_armed(inject_armed_column),
@@ -166,7 +164,6 @@ module liskeard_vd #(
     logic        reset_column;
     logic        flush_column;
     logic        inject_column;
-    logic        count_clear_column;
     logic        margin_clear_column;
     logic        clock_enable;
     logic        decoder_clock;
@@ -179,7 +176,6 @@ module liskeard_vd #(
       reset_column <= core_reset;
       flush_column <= stream_flush;
       inject_column <= inject_command[d];
-      count_clear_column <= count_clear[d];
       margin_clear_column <= margin_clear[d];
     end
 
@@ -193,7 +189,6 @@ module liskeard_vd #(
                       | core_reset
                       | stream_flush
                       | inject_command[d]
-                      | count_clear[d]
                       | margin_clear[d];
     end
 
@@ -224,7 +219,6 @@ module liskeard_vd #(
       .block_release(block_release[d]),
       .inject_command(inject_column),
       .inject_armed(inject_armed),
-      .count_clear(count_clear_column),
       .margin_clear(margin_clear_column),
       .symbol_count(symbol_count),
       .margin(margin),

@@ -28,7 +28,6 @@ module vd_axi_regs #(
   output logic                      stop,
   output logic [DECODERS-1:0]       clock_gate,
   output logic [DECODERS-1:0]       inject_command,
-  output logic [DECODERS-1:0]       count_clear,
   output logic [DECODERS-1:0]       margin_clear,
   // status from the decoder columns on core_clk
   input  logic [DECODERS-1:0]       parity_error,
@@ -154,7 +153,6 @@ module vd_axi_regs #(
         end
         READ_TAKE: begin
           read_ready <= 1'b0;
-          command_valid <= (hit_count | hit_margin) & response == OKAY;
           capture_request <= 1'b1;
           state <= READ_WAIT;
         end
@@ -232,7 +230,7 @@ module vd_axi_regs #(
     end
   end
 
-  // reads of SYMBOL_COUNT and MARGIN clear them as writes do
+  // the command fields also load at a read's handshake, where no command follows
   always_ff @(posedge axi_clock) begin
     if (state == WRITE_TAKE | state == READ_TAKE) begin
       command <= hit_status ? COMMAND_STATUS : hit_inject ? COMMAND_INJECT : hit_count ? COMMAND_COUNT : COMMAND_MARGIN;
@@ -298,7 +296,6 @@ module vd_axi_regs #(
     command_seen <= command_valid;
     status_clear <= command_start & command == COMMAND_STATUS ? command_mask : '0;
     inject_command <= command_start & command == COMMAND_INJECT ? command_mask : '0;
-    count_clear <= command_start & command == COMMAND_COUNT ? command_mask : '0;
     margin_clear <= command_start & command == COMMAND_MARGIN ? command_mask : '0;
   end
 
@@ -340,9 +337,7 @@ module vd_axi_regs #(
     end
   end
 
-  // a read's clear reaches its decoder two edges after the command pulse, and the column register
-  // holds the value from just before the clear one edge later; the capture takes exactly that
-  // value, so a count or step in the cycle of the clear stays in the decoder for the next read
+  // the capture takes the column registers three core edges after the read's handshake
   logic       capture_seen;
   logic [2:0] capture_delay;
 
@@ -360,7 +355,7 @@ module vd_axi_regs #(
   // commands last exactly one core cycle
   always_ff @(posedge core_clock) begin
     if (command_start) begin
-      assert (!(|status_clear | |inject_command | |count_clear | |margin_clear));
+      assert (!(|status_clear | |inject_command | |margin_clear));
     end
   end
 

@@ -18,7 +18,6 @@ module vd_decoder #(
   input  logic        block_release,
   input  logic        inject_command,
   output logic        inject_armed,
-  input  logic        count_clear,
   input  logic        margin_clear,
   output logic [31:0] symbol_count,
   output logic [6:0]  margin,
@@ -368,12 +367,10 @@ module vd_decoder #(
   assign block_symbols = block_word[43:0];
   assign block_parity_error = block_word_valid & ((^{block_word[44], block_word[21:0]}) | (^{block_word[45], block_word[43:22]}));
 
-  // symbol count
+  // symbol count, free running
   always_ff @(posedge clock) begin
     if (reset) begin
       symbol_count <= 32'd0;
-    end else if (count_clear) begin
-      symbol_count <= block_read ? 32'd4 : 32'd0;
     end else if (block_read) begin
       symbol_count <= symbol_count + 32'd4;
     end

@@ -1,7 +1,7 @@
-# release 1.1: the ECO of eco/1_1 on the routed 1.0 databases, judged against the patched copy of
-# the sources and its synthesized netlist
+# release 1.1: the ECO of eco/1_1 on the routed 1.0 databases, judged against the RTL of rtl/ and its
+# synthesized netlist
 include = ["signoff/liskeard_vd.limits.toml", "signoff/block.toml", "signoff/eco_1_1_$variant.toml"]
-design = "build/eco/design.json"
+design = "design.json"
 name = "liskeard_vd-eco_1_1-$variant"
 
 [vars]

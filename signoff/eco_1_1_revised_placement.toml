@@ -3,7 +3,7 @@
 # lock,design,bench,placement,frozen,goals, since the locked goals need the bench's and the placement's figures.
 include = ["signoff/liskeard_vd.limits.toml", "signoff/block.toml", "signoff/power_revised.toml",
   "signoff/eco_1_1_frozen_revised.toml"]
-design = "build/eco/design.json"
+design = "design.json"
 name = "liskeard_vd-eco_1_1_placement-revised"
 
 [vars]

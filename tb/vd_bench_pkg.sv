@@ -131,13 +131,19 @@ package vd_bench_pkg;
     bit pcs_checks;
 
     // expected registers
+    // count_low and count_high bound SYMBOL_COUNT by the symbols seen at the PCS since the core reset,
+    // the upper bound adding the words that a reset may drop after they were counted. A MARGIN clear
+    // in traffic leaves open which steps it removed, so margin_ceiling keeps the largest spread since
+    // the last clear made while the decoders were quiet.
     bit control_expected;
     logic [31:0] gate_expected;
     longint count_low[8];
     longint count_high[8];
-    longint count_read[8];
-    bit count_unknown[8];
-    bit margin_unknown[8];
+    longint count_floor[8];
+    logic [31:0] count_last[8];
+    int margin_ceiling[8];
+    int margin_last[8];
+    bit registers_quiet;
     logic [7:0] status_expected;
     logic [7:0] status_maybe;
     logic [7:0] inject_expected;
@@ -384,6 +390,7 @@ package vd_bench_pkg;
       bus.eq_valid = valid;
       bus.eq_sample = {data32(), data32()};
       if (valid && active) begin
+        registers_quiet = 0;
         for (int s = 0; s < 2; s++) begin
           symbol_t symbol;
           step_samples_t samples;
@@ -574,6 +581,7 @@ package vd_bench_pkg;
         read_outstanding = 1;
         event_ar = 1;
         event_ar_edge = e;
+        count_floor = count_low;
       end
     endtask
 
@@ -721,19 +729,22 @@ package vd_bench_pkg;
         status_maybe &= ~data[7:0];
       end else if (word == ADDRESS_PARITY_INJECT) begin
         inject_expected |= data[7:0] & decoder_mask();
-      end else if (word[11:8] == 4'h1) begin
+      end else if (word[11:8] == 4'h1 && word[3:2] == 2'd1) begin
         int d;
         d = int'(word[7:4]);
-        if (word[3:2] == 2'd0) begin
-          count_low[d] = 0;
-          count_high[d] = 0;
-          count_read[d] = 0;
-          count_unknown[d] = stream_live || output_live;
-        end else begin
-          model.clear_margin(d);
-          margin_unknown[d] = stream_live || output_live;
-        end
+        margin_ceiling[d] = decoders_quiet() ? 0 : max_int(margin_ceiling[d], model.margin_high[d]);
+        margin_last[d] = 0;
+        model.clear_margin(d);
       end
+    endfunction
+
+    // no decoder takes a step until more input is accepted
+    function bit decoders_quiet();
+      return registers_quiet || !(stream_live || output_live);
+    endfunction
+
+    function int max_int(input int a, input int b);
+      return (a > b) ? a : b;
     endfunction
 
     function logic [31:0] decoder_mask();
@@ -799,51 +810,47 @@ package vd_bench_pkg;
         end
       end else if (word[11:8] == 4'h1 && word[3:2] == 2'd0) begin
         int d;
+        longint low;
+        logic [31:0] advance;
         d = int'(word[7:4]);
-        if (!count_unknown[d]) begin
-          longint total;
-          total = count_read[d] + longint'(data);
-          if (total > count_high[d] || (quiet && total < count_low[d])) begin
-            fail($sformatf("SYMBOL_COUNT %0d reads %0d after %0d, expected %0d to %0d",
-                           d, data, count_read[d], count_low[d], count_high[d]));
-          end
-          if (data % 4 != 0) begin
-            fail($sformatf("SYMBOL_COUNT %0d reads %0d", d, data));
-          end
+        low = quiet ? count_low[d] : count_floor[d];
+        if (longint'(data) > count_high[d] || longint'(data) < low) begin
+          fail($sformatf("SYMBOL_COUNT %0d reads %0d, expected %0d to %0d", d, data, low, count_high[d]));
+        end
+        if (data % 4 != 0) begin
+          fail($sformatf("SYMBOL_COUNT %0d reads %0d", d, data));
+        end
+
+        // the difference of two reads modulo 2^32 is the symbols sent between them
+        advance = data - count_last[d];
+        if (advance[31]) begin
+          fail($sformatf("SYMBOL_COUNT %0d reads %0d after a read of %0d", d, data, count_last[d]));
         end
       end else if (word[11:8] == 4'h1 && word[3:2] == 2'd1) begin
         int d;
+        int high;
         d = int'(word[7:4]);
+        high = max_int(margin_ceiling[d], model.margin_high[d]);
         if (data > 32'(SPREAD_MAXIMUM)) begin
           fail($sformatf("MARGIN %0d reads %0d, above the largest spread of any input", d, data));
         end
-        if (!margin_unknown[d]) begin
-          if (data > 32'(model.margin_high[d]) || (quiet && data < 32'(model.margin_low[d]))) begin
-            fail($sformatf("MARGIN %0d reads %0d, expected %0d to %0d", d, data, model.margin_low[d], model.margin_high[d]));
-          end
+        if (data > 32'(high) || (quiet && data < 32'(model.margin_low[d]))) begin
+          fail($sformatf("MARGIN %0d reads %0d, expected %0d to %0d", d, data, model.margin_low[d], high));
+        end
+        if (data < 32'(margin_last[d])) begin
+          fail($sformatf("MARGIN %0d reads %0d after a read of %0d, with no clear between", d, data, margin_last[d]));
         end
       end
     endfunction
 
-    // read-clear bookkeeping after an OKAY read
-    function void note_read(input logic [11:0] address, input logic [31:0] data, input bit quiet);
+    // the last value read, which no later read may go below
+    function void note_read(input logic [11:0] address, input logic [31:0] data);
       logic [11:0] word;
       word = {address[11:2], 2'b00};
       if (word[11:8] == 4'h1 && word[3:2] == 2'd0) begin
-        int d;
-        d = int'(word[7:4]);
-        count_read[d] += longint'(data);
-        if (quiet) begin
-          count_low[d] = 0;
-          count_high[d] = 0;
-          count_read[d] = 0;
-          count_unknown[d] = 0;
-        end
+        count_last[int'(word[7:4])] = data;
       end else if (word[11:8] == 4'h1 && word[3:2] == 2'd1) begin
-        int d;
-        d = int'(word[7:4]);
-        model.clear_margin(d);
-        margin_unknown[d] = !quiet;
+        margin_last[int'(word[7:4])] = int'(data);
       end
     endfunction
 
@@ -853,7 +860,7 @@ package vd_bench_pkg;
       read_register(address, data, response);
       if (response == OKAY) begin
         check_value(address, data, quiet);
-        note_read(address, data, quiet);
+        note_read(address, data);
       end
     endtask
 
@@ -868,9 +875,22 @@ package vd_bench_pkg;
         check_register(12'h100 + 12'(16 * d), 1);
         check_register(12'h104 + 12'(16 * d), 1);
       end
+
+      // reads and SYMBOL_COUNT writes change nothing, and a MARGIN write clears
       for (int d = 0; d < decoders; d++) begin
-        expect_register(12'h100 + 12'(16 * d), 0);
-        expect_register(12'h104 + 12'(16 * d), 0);
+        expect_register(12'h100 + 12'(16 * d), count_last[d]);
+        expect_register(12'h104 + 12'(16 * d), 32'(margin_last[d]));
+        write_register(12'h100 + 12'(16 * d), random32());
+      end
+      for (int d = 0; d < decoders; d++) begin
+        axi_result_t result;
+        expect_register(12'h100 + 12'(16 * d), count_last[d]);
+        expect_register(12'h104 + 12'(16 * d), 32'(margin_last[d]));
+        axi_access(1, 12'h104 + 12'(16 * d), random32(), 1, 12'h104 + 12'(16 * d), 0, result);
+        check_read_response(12'h104 + 12'(16 * d), result);
+        if (result.rdata !== 32'd0) begin
+          fail($sformatf("MARGIN %0d reads %h after a write", d, result.rdata));
+        end
       end
     endtask
 
@@ -893,6 +913,7 @@ package vd_bench_pkg;
       if (stream_live) begin
         model.settle_margin(1 << 30);
       end
+      registers_quiet = 1;
       if (verbose) begin
         $display("BENCH quiet at edge %0d: stream %0d from edge %0d, %0d steps, %0d symbols sent, margins %p",
                  bus.edges, stream_count, stream_start_edge, accepted_steps, out_index, model.margin_high);
@@ -906,6 +927,10 @@ package vd_bench_pkg;
     task core_reset_assert();
       bus.core_rst_n = 0;
       core_fall_edge = bus.edges;
+      for (int d = 0; d < 8; d++) begin
+        count_last[d] = 0;
+        margin_last[d] = 0;
+      end
     endtask
 
     task core_reset_release();
@@ -914,9 +939,10 @@ package vd_bench_pkg;
       for (int d = 0; d < 8; d++) begin
         count_low[d] = 0;
         count_high[d] = 0;
-        count_read[d] = 0;
-        count_unknown[d] = 0;
-        margin_unknown[d] = 0;
+        count_floor[d] = 0;
+        count_last[d] = 0;
+        margin_ceiling[d] = 0;
+        margin_last[d] = 0;
       end
       model.clear_registers();
       status_expected = 0;
@@ -988,6 +1014,7 @@ package vd_bench_pkg;
       previous_bvalid_waiting = 0;
       previous_rvalid_waiting = 0;
       ready_delay = 0;
+      registers_quiet = 0;
       measuring = 0;
       tracing = 0;
       control_expected = 0;

@@ -139,7 +139,7 @@
         logic [1:0] response;
         read_register(margin_address(d), data, response);
         check_value(margin_address(d), data, 1);
-        note_read(margin_address(d), data, 1);
+        note_read(margin_address(d), data);
         $display("BENCH largest spread: MARGIN %0d reads %0d", d, data);
         if (data !== 32'(SPREAD_MAXIMUM)) begin
           fail($sformatf("MARGIN %0d reads %0d after the largest-spread stream, expected %0d", d, data, SPREAD_MAXIMUM));
@@ -337,7 +337,30 @@
           logic [1:0] response;
           read_register(margin_address(d), data, response);
           check_value(margin_address(d), data, 0);
-          note_read(margin_address(d), data, 0);
+          note_read(margin_address(d), data);
+          margin_trace.push_back(data);
+          write_register(margin_address(d), 32'd0);
+        end
+      end
+
+      // disables swept across the largest spread of each decoder's first window, so that the flush
+      // meets the margin monitor with that spread in flight
+      for (int d = 0; d < decoders; d++) begin
+        int first;
+        first = (d == 0) ? ACQUISITION_STEPS / 2 : (d * block - ACQUISITION_STEPS) / 2;
+        for (int offset = 0; offset < 12; offset++) begin
+          logic [31:0] data;
+          logic [1:0] response;
+          stop_stream();
+          write_register(margin_address(d), 32'd0);
+          start_stream(NOISE_SPREAD);
+          feed_mode = FEED_ALWAYS;
+          cycles(max_int(0, first - 2) + offset);
+          set_enable(0);
+          feed_mode = FEED_OFF;
+          read_register(margin_address(d), data, response);
+          check_value(margin_address(d), data, 0);
+          note_read(margin_address(d), data);
           margin_trace.push_back(data);
         end
       end
@@ -536,22 +559,64 @@
       end
       check_all_registers();
 
-      // counters and monitors: read-clear and write-clear
+      // counters and monitors: reads change nothing, SYMBOL_COUNT ignores writes, a MARGIN write clears
       start_stream(NOISE_LARGE);
       feed(FEED_ALWAYS, 100, 3 * rotation_cycles());
       wait_quiet();
       for (int d = 0; d < decoders; d++) begin
-        if (d % 2 == 0) begin
-          axi_access(1, count_address(d), 32'd0, 1, count_address(d), 0, result);
-          if (result.rdata !== 0) begin
-            fail($sformatf("SYMBOL_COUNT %0d reads %h after a write", d, result.rdata));
-          end
-          axi_access(1, margin_address(d), 32'hFFFF_FFFF, 1, margin_address(d), 0, result);
-          if (result.rdata !== 0) begin
-            fail($sformatf("MARGIN %0d reads %h after a write", d, result.rdata));
-          end
+        logic [31:0] count;
+        logic [31:0] level;
+        logic [31:0] values[4];
+        check_register(count_address(d), 1);
+        check_register(margin_address(d), 1);
+        count = count_last[d];
+        level = 32'(margin_last[d]);
+        if (count == 0 || level == 0) begin
+          fail($sformatf("decoder %0d reads SYMBOL_COUNT %0d and MARGIN %0d after a stream", d, count, level));
         end
+        for (int i = 0; i < 3; i++) begin
+          expect_register(count_address(d), count);
+          expect_register(margin_address(d), level);
+        end
+
+        values = '{32'd0, 32'hFFFF_FFFF, random32(), count};
+        foreach (values[i]) begin
+          axi_access(1, count_address(d), values[i], 1, count_address(d), 0, result);
+          check_read_response(count_address(d), result);
+          if (result.rdata !== count) begin
+            fail($sformatf("SYMBOL_COUNT %0d reads %0d after a write of %h, %0d before", d, result.rdata, values[i], count));
+          end
+          expect_register(margin_address(d), level);
+        end
+
+        axi_access(1, margin_address(d), random32(), 1, margin_address(d), 0, result);
+        check_read_response(margin_address(d), result);
+        if (result.rdata !== 0) begin
+          fail($sformatf("MARGIN %0d reads %h after a write", d, result.rdata));
+        end
+        expect_register(margin_address(d), 0);
+        expect_register(count_address(d), count);
       end
+      check_all_registers();
+
+      // commands at every phase of a stream with gaps, aimed at the decoder that is sending: no
+      // SYMBOL_COUNT write or read loses or adds a count, and a MARGIN clear keeps every later step
+      feed_mode = FEED_RANDOM;
+      feed_percent = 90;
+      cycles(rotation_cycles() + block);
+      for (int i = 0; i < 12 * decoders; i++) begin
+        int d;
+        cycles(i % 5);
+        d = (out_index / block) % decoders;
+        case (i % 3)
+          0: write_register(count_address(d), random32());
+          1: check_register(count_address(d), 0);
+          default: write_register(margin_address(d), random32());
+        endcase
+        check_register(count_address(d), 0);
+        check_register(margin_address(d), 0);
+      end
+      wait_quiet();
       check_all_registers();
 
       // accesses during a core reset
@@ -723,9 +788,11 @@
         if (result.rdata !== 0) begin
           fail($sformatf("MARGIN %0d reads %h after a clear of a gated decoder", d, result.rdata));
         end
+        check_register(count_address(d), 1);
         axi_access(1, count_address(d), 32'd0, 1, count_address(d), 0, result);
-        if (result.rdata !== 0) begin
-          fail($sformatf("SYMBOL_COUNT %0d reads %h after a clear of a gated decoder", d, result.rdata));
+        if (result.rdata !== count_last[d]) begin
+          fail($sformatf("SYMBOL_COUNT %0d reads %0d after a write to a gated decoder, %0d before", d, result.rdata,
+                         count_last[d]));
         end
         axi_access(1, ADDRESS_PARITY_STATUS, 32'(1) << d, 1, ADDRESS_PARITY_STATUS, 0, result);
         check_value(ADDRESS_PARITY_STATUS, result.rdata, 1);
@@ -740,7 +807,7 @@
         axi_access(1, ADDRESS_CONTROL, 32'd0, 1, margin_address(d), 0, result);
         check_read_response(margin_address(d), result);
         check_value(margin_address(d), result.rdata, 1);
-        note_read(margin_address(d), result.rdata, 1);
+        note_read(margin_address(d), result.rdata);
         cycles(50);
 
         // core reset with the gates closed, and a read in its first cycle

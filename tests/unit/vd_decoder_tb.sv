@@ -37,7 +37,6 @@ module vd_decoder_tb;
   logic [DECODERS-1:0]      block_release;
   logic [DECODERS-1:0]      inject_command;
   logic [DECODERS-1:0]      inject_armed;
-  logic [DECODERS-1:0]      count_clear;
   logic [DECODERS-1:0]      margin_clear;
   logic [DECODERS-1:0][31:0] symbol_count;
   logic [DECODERS-1:0][6:0] margin;
@@ -49,7 +48,7 @@ module vd_decoder_tb;
     logic gate_enable;
 
     assign gate_enable = (gating == 0) | busy[d] | write_next[d] | sample_write[d] | reset | flush
-                       | inject_command[d] | count_clear[d] | margin_clear[d];
+                       | inject_command[d] | margin_clear[d];
 
     vd_clock_gate gate (
       .clock       (clock),
@@ -77,7 +76,6 @@ module vd_decoder_tb;
       .block_release         (block_release[d]),
       .inject_command        (inject_command[d]),
       .inject_armed          (inject_armed[d]),
-      .count_clear           (count_clear[d]),
       .margin_clear          (margin_clear[d]),
       .symbol_count          (symbol_count[d]),
       .margin                (margin[d]),
@@ -361,7 +359,7 @@ module vd_decoder_tb;
   logic [DECODERS-1:0] stepped;
   int clear_tests;
   int margin_clears;
-  int count_clears;
+  int count_checks;
   int count_check;
 
   // the margin monitor shows a step's spread four edges after the step
@@ -418,18 +416,17 @@ module vd_decoder_tb;
       end
 
       if (count_check == d) begin
-        if (symbol_count[d] !== 32'd4) begin
+        if (symbol_count[d] !== 32'(bench_count[d])) begin
           errors++;
-          $display("ERROR decoder %0d: a count clear with a read leaves %0d", d, symbol_count[d]);
+          $display("ERROR decoder %0d: symbol count %0d after a read, expected %0d", d, symbol_count[d], bench_count[d]);
         end
         count_check = -1;
       end
     end
     stepped = all_steps;
-    count_clear = '0;
     margin_clear = '0;
 
-    // clears of one decoder in the cycle of one of its steps or reads
+    // clears of one decoder in the cycle of one of its steps
     if (clear_tests != 0 && stream_on && random_below(40) == 0) begin
       int d;
       d = random_below(DECODERS);
@@ -473,13 +470,10 @@ module vd_decoder_tb;
     for (int d = 0; d < DECODERS; d++) begin
       if (block_read[d]) begin
         if (clear_tests != 0 && count_check < 0 && random_below(8) == 0) begin
-          count_clear[d] = 1'b1;
           count_check = d;
-          count_clears++;
-          bench_count[d] = 4;
-        end else begin
-          bench_count[d] += 4;
+          count_checks++;
         end
+        bench_count[d] += 4;
       end
     end
   endtask
@@ -512,6 +506,13 @@ module vd_decoder_tb;
     end
     for (int d = 0; d < DECODERS; d++) begin
       expected_state[d].delete();
+    end
+
+    // the read that the last cycle issued is withdrawn before its edge, so it does not count
+    for (int d = 0; d < DECODERS; d++) begin
+      if (block_read[d]) begin
+        bench_count[d] -= 4;
+      end
     end
     block_read = '0;
     block_release = '0;
@@ -579,7 +580,7 @@ module vd_decoder_tb;
     merge_stalls = 0;
     clear_tests = 0;
     margin_clears = 0;
-    count_clears = 0;
+    count_checks = 0;
     count_check = -1;
     time_index = 0;
     states_checked = 0;
@@ -615,7 +616,6 @@ module vd_decoder_tb;
     block_release = '0;
     block_address = '0;
     inject_command = '0;
-    count_clear = '0;
     margin_clear = '0;
     flush = 1'b0;
     reset = 1'b1;
@@ -637,7 +637,7 @@ module vd_decoder_tb;
     run_stream(stream_words, 40 * BLOCK_STEPS);
     check_drained(1'b1);
     for (int d = 0; d < DECODERS; d++) begin
-      if (symbol_count[d] !== 32'(model.decoded_count[d])) begin
+      if (symbol_count[d] !== model.symbol_count(d)) begin
         errors++;
         $display("ERROR decoder %0d symbol count %0d, model %0d", d, symbol_count[d], model.decoded_count[d]);
       end
@@ -689,9 +689,9 @@ module vd_decoder_tb;
       errors++;
       $display("ERROR model: %s", model.error_text);
     end
-    if (margin_clears == 0 || count_clears == 0) begin
+    if (margin_clears == 0 || count_checks == 0) begin
       errors++;
-      $display("ERROR no clear met a step or a read");
+      $display("ERROR no clear met a step, or no count was checked at a read");
     end
     if (states_checked == 0) begin
       errors++;
@@ -701,8 +701,8 @@ module vd_decoder_tb;
       errors++;
       $display("ERROR no symbol checked");
     end
-    $display("DECODERS %0d noise %0d gap %0d gating %0d: %0d symbols checked against the model, %0d against the sent, %0d best states, %0d margin and %0d count clears",
-             DECODERS, noise, gap_percent, gating, checked, checked_sent, states_checked, margin_clears, count_clears);
+    $display("DECODERS %0d noise %0d gap %0d gating %0d: %0d symbols checked against the model, %0d against the sent, %0d best states, %0d margin clears and %0d count checks",
+             DECODERS, noise, gap_percent, gating, checked, checked_sent, states_checked, margin_clears, count_checks);
     if (errors == 0) begin
       $display("1 passed, 0 failed");
     end else begin

@@ -117,7 +117,9 @@ module xprop_tb;
       if ($isunknown(s_axi_bvalid)) flag("s_axi_bvalid", $sformatf("%b", s_axi_bvalid));
       if ($isunknown(s_axi_arready)) flag("s_axi_arready", $sformatf("%b", s_axi_arready));
       if ($isunknown(s_axi_rvalid)) flag("s_axi_rvalid", $sformatf("%b", s_axi_rvalid));
-      if ($isunknown(scan_out)) flag("scan_out", $sformatf("%b", scan_out));
+      // a routed netlist drives scan_out from each chain's last flop, a data register without reset,
+      // so there it is left to the scan shift simulation
+      if (!$test$plusargs("layout") && $isunknown(scan_out)) flag("scan_out", $sformatf("%b", scan_out));
       if (pcs_valid === 1'b1) begin
         symbol_cycles++;
         if ($isunknown(pcs_symbol)) flag("pcs_symbol", $sformatf("%b", pcs_symbol));

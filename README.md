@@ -79,10 +79,21 @@ netlist patch of each outline's closed netlist (16 registers and 31 gates
 removed on base, 25 tie cells added, one gate input tied to rectify the
 command logic), proved equal to the 1.1 RTL, taken onto the routed layout
 with no cell of the 1.0 layout moved, and routed again on the 71 nets whose
-pins changed. `rtl/` and the flow keep the frozen 1.0 design; the RTL and
-bench changes are the patches in `eco/1_1/`, which make applies to a copy of
-the sources. `runs/eco_1_1.rst` has the patch by cell, the proofs and the
+pins changed. `runs/eco_1_1.rst` has the patch by cell, the proofs and the
 before-and-after figures.
+
+`rtl/`, `model/`, `tb/` and `tests/` hold the sources of release 1.1, which
+the bench, synthesis of the 1.1 RTL and every equivalence run with it read.
+Up to commit 6369347 the 1.1 changes were patches in `eco/1_1/` that make
+applied to a copy. The layouts still start from release 1.0's RTL, which
+make derives in `build/release_1_0/rtl`: a copy of `rtl/` with the RTL
+change of the ECO (`eco/1_1/rtl.patch`) taken back. Every file of that copy
+is checked against the sums of commit c706659 in `eco/1_0/rtl.sha256`, and a
+missing, extra or changed file stops the build before synthesis.
+`make release-1-0-rtl-fails` shows the check failing on damaged copies.
+Built this way from an empty build folder, the 1.0 and 1.1 synthesized
+netlists and the 1.0 and ECO'd DEFs of both outlines were byte for byte
+those of a build of commit 6369347 (`runs/layout_sums_1_1.txt`).
 
 Release 1.1 is commit 6369347. From a fresh clone of it with an empty build
 folder, `make signoff` rebuilt the 1.0 layouts, made the ECO on both, wrote
@@ -149,7 +160,7 @@ Open and noted:
   29's flag), 92 (the margin select reloaded on every AXI edge) and 102 (an
   inverted hold register of the branch metric) it gave no answer, because
   each is harmless only in states reachable from reset; property proofs from
-  reset (`make eco-mutant-proofs`) show that they never change a value the
+  reset (`make mutant-proofs`) show that they never change a value the
   design reads, but they are not an equivalence proof of the whole design.
 - The top-level bench cannot show that a step wins over a MARGIN clear in
   the same core cycle, since the specification fixes no step latency at the
@@ -176,12 +187,14 @@ it needs.
 
 | command | what it does |
 |---|---|
-| `make eco-src` | the 1.1 sources: a copy of `rtl/`, `model/`, `tb/` and `tests/` with the patches of `eco/1_1/` |
-| `make bench` | the 1.1 testbench through sign-off's function checks |
-| `make sizes` | the 1.1 RTL against the reference model at DECODERS 3 to 8 |
+| `make bench` | the testbench through sign-off's function checks |
+| `make sizes` | the RTL against the reference model at DECODERS 3 to 8 |
+| `make release-1-0-rtl` | release 1.0's RTL, derived from `rtl/` and checked against its sums |
 | `make synth`, `make eco-synth` | synthesis of the 1.0 and the 1.1 RTL at full size, with the SLVT share |
 | `make flow-final` | both 1.0 outlines from floorplan to the ECO stage |
+| `make eco-final` | the 1.1 ECO on both routed 1.0 layouts |
 | `make eco-equivalence` | the 1.1 netlist patch of both outlines, proved equal to the 1.1 RTL |
+| `make eco-equivalence-final` | both ECO'd layouts' netlists, proved equal to the 1.1 RTL |
 | `make eco-gds` | the ECO on both routed 1.0 layouts, to GDS and the marked picture |
 | `make checks` | the project's own checks, each with the damaged input that must fail it |
 | `make handoff` | the hand-off views of both outlines, each read back |
@@ -192,25 +205,27 @@ it needs.
 Every stage saves its database under `build/` and is redone only when the
 content of its inputs changes. The revised outline is laid out from the
 base's final netlist, so make builds the base first. The 1.0 layouts stand
-in `build/flow/`, the ECO'd ones in `build/eco/`. `make handoff` writes
-the hand-off views of each ECO'd outline to `build/handoff/VARIANT/` (routed
-database and DEF, GDS, abstract LEF, SS, TT and FF Liberty, netlist, SPEF,
-an SDC for each mode, the chain table, pin orders and sign-off
-configuration, listed in `views.sha256`). The constraints are in
-`constraints/`, the pin orders in `flow/pins/` and the sign-off
-configurations in `signoff/`.
+in `build/flow/`, the ECO'd ones in `build/eco/`. `make layout-sums
+REFERENCE_BUILD=DIR` compares the 1.0 netlist and both releases' layouts
+with those of another build, by sum (`runs/layout_sums_1_1.txt`). `make
+handoff` writes the hand-off views of each ECO'd outline to
+`build/handoff/VARIANT/` (routed database and DEF, GDS, abstract LEF, SS, TT
+and FF Liberty, netlist, SPEF, an SDC for each mode, the chain table, pin
+orders, sign-off configuration and the sums of `rtl/` and `design.json`,
+listed in `views.sha256`). The constraints are in `constraints/`, the pin
+orders in `flow/pins/` and the sign-off configurations in `signoff/`.
 
 ## Where things are
 
 | folder | contents |
 |---|---|
 | `doc/` | the specification, interface and register map, floorplan and clocking, integration notes, design review |
-| `rtl/` | the SystemVerilog RTL, one module per file |
+| `rtl/` | the SystemVerilog RTL of release 1.1, one module per file |
 | `model/` | the reference model and the register-file simulation models |
 | `tb/`, `tests/` | the testbench, the size test, the decoder unit bench, scan shift and four-state runs, test cases |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | the layout stages, pin orders, outlines and make rules |
-| `eco/` | the 1.1 ECO: RTL and bench patches, the netlist patch, the ECO's layout stage and its make rules |
+| `eco/` | the 1.1 ECO (its RTL patch, the netlist patch, the ECO's layout stage and its make rules), and the sums and rules that give release 1.0's RTL |
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration, the locked limits and the per-outline feed points |
 | `runs/` | the table of runs and a record of each run that decided something |
