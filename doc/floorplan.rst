@@ -99,6 +99,88 @@ slow and fast corners, measured by ``scripts/clock_insertion``. Every
 decoder's clock passes its own clock gate beside the band, and the macros'
 clock pins hang on the register tree of their decoder.
 
+Spare cells
+-----------
+
+From release 1.2 both layouts carry a pool of 576 spare cells, so that a
+late logic fix can be made by changing metal and vias alone. The pool is
+placed into the fill of the routed 1.1 layouts and its cells drive nothing
+until a change connects them. Cluster contents and counts are set in
+``eco/1_2/pool.txt``, and ``eco/1_2/spares.tcl`` places them.
+
+A cluster holds what a small fix in this design needs: gates to invert,
+buffer, gate or decode a signal in the register port's read and write
+decode, the distributor's window control, the merge's return order and the
+decoder's block and traceback control, a 2:1 choice for a read or select
+mux, an XOR pair for a compare or a parity bit, and two flops for a pipeline
+stage or a sticky status bit.
+
+=========== ===================== ======= ======================================
+function    cell                  count   use
+=========== ===================== ======= ======================================
+inverter    INVx2_ASAP7_75t_R     2       polarity, a buffer from two
+buffer      BUFx2_ASAP7_75t_R     1       a long net or a hold delay
+nand2       NAND2x1_ASAP7_75t_R   2       enables, decodes
+nor2        NOR2x1_ASAP7_75t_R    2       enables, decodes
+aoi21       AOI21x1_ASAP7_75t_R   1       a gated set or clear term
+oai21       OAI21x1_ASAP7_75t_R   1       a gated set or clear term
+aoi22       AOI22x1_ASAP7_75t_R   1       a 2:1 choice with an inverter
+oai22       OAI22x1_ASAP7_75t_R   1       a 2:1 choice with an inverter
+xor2        XOR2x1_ASAP7_75t_R    1       a compare or a parity bit
+xnor2       XNOR2x1_ASAP7_75t_R   1       a compare
+ao22        AO22x1_ASAP7_75t_R    1       a 2:1 mux with the select's inverter
+flop        SDFHx1_ASAP7_75t_R    2       a stage or a status bit
+tiehi       TIEHIx1_ASAP7_75t_R   1       a constant one for a change
+tielo       TIELOx1_ASAP7_75t_R   1       holds every input of the cluster
+=========== ===================== ======= ======================================
+
+Every cell is RVT, the flavor of most of the design's logic, because a
+metal-only change cannot change a cell's threshold. Sizes follow the
+synthesis don't-use list, which bars the xp sizes, and the kit has no 2:1
+mux cell, so AO22 with the cluster's inverter stands in for one. The flop
+is the design's own scan flop.
+
+Each cluster's tie-low cell holds all 41 inputs of its cluster, the flops'
+clock, data, scan-in and scan-enable pins included. Outputs are left open.
+A flop's clock is tied rather than hung on the tree, so the tree, its skew
+and its power stay as signed off and the spare flops are outside the scan
+chains. A change that uses a flop moves its clock pin onto the nearest leaf
+net of the clock it needs, and the flop then sees that leaf's arrival. The
+spare stage lists, for every cluster and clock, the nearest leaf net and
+the offset of its registers' slow-corner arrival from the clock's mean, in
+``build/spares/VARIANT/clusters.txt``. A used flop stays outside the chains
+unless the change also stitches it, which the floorplan and scan check
+reports.
+
+Places follow the floorplan. The four macro spines split the area below
+the band into eight logic columns of 18.4 um, one for each decoder, and each
+column gets three clusters spread evenly from the core's south edge to the
+macros' top (79.68 um). The band above gets eight clusters spread evenly
+along its width. That gives 32 clusters, about 0.9% of the 65,746 cells of
+the 1.1 base layout. Names are ``spare_CLUSTER_FUNCTION_N``, with clusters
+``b0`` to ``b7`` in the band and ``dCrR`` for column C and row R counted
+from the north. Both outlines hold the same names and masters, each placed
+to its own layout.
+
+A spare takes the spot nearest its cluster's place in a run of fill, largest
+cells first, and only where no routed M2 wire and no V1 or V2 via lies
+within 90 nm of it. Its pins can then be reached without moving a routed
+net. Only the fill under the new cells is taken out, and they are
+legalized with every other cell fixed.
+
+The reach target is 30 um, measured centre to centre in Manhattan distance
+from any placed cell to the nearest spare of each function. A change that
+uses the farthest spare adds up to twice that in wire, out and back. At the
+slow corner, 60 um of signal wire (32.3 ohm and 0.173 fF a micron in the
+kit's routing estimate) driven by an x2 inverter or buffer (about 3.2 kohm,
+from the slope of its Liberty table) adds about 33 ps of load delay and
+10 ps of wire delay, 43 ps or 5% of the core_clk period. The measured
+reach is 29.3 um on the base outline and 25.7 um on the revised one
+(``runs/spares_1_2.rst``).
+
+The pool adds 75.6 um2 of cells, 0.33 point of utilization on the base
+outline and 0.37 point on the revised one.
+
 Timing budget
 -------------
 
