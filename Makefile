@@ -2,8 +2,9 @@ TOP = liskeard_vd
 # the decoder count; 'rtl' keeps the RTL's own default, which sign-off also reads
 DECODERS ?= rtl
 VARIANT ?= base
-# release 1.1: the ECO of eco/1_1 on the frozen 1.0 layouts, judged against the RTL of rtl/
-SIGNOFF_CONFIG = signoff/eco_1_1.toml
+# release 1.2: the spare pool on the 1.1 layouts, which are the ECO of eco/1_1 on the frozen 1.0 ones, judged
+# against the RTL of rtl/
+SIGNOFF_CONFIG = signoff/spares_1_2.toml
 
 include tools/tools.mk
 
@@ -104,6 +105,7 @@ equivalence: build/equivalence/synth/passed
 -include eco/bench.mk
 -include eco/patch.mk
 -include tests/mutants/mutants.mk
+-include eco/spares.mk
 
 .PHONY: floorplan place route final gds
 floorplan: flow-floorplan
@@ -115,8 +117,8 @@ gds: flow-gds
 # sign-off's constraint checks on a layout's DEF
 build/flow/%/4_place.def: build/flow/%/4_place.odb ;
 
-# on the ECO'd layout, since release 1.1 places no design of its own
-early: build/eco/$(VARIANT)/final.def
+# on the release's layout
+early: build/spares/$(VARIANT)/final.def
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --early $< --out build/signoff_early/$(VARIANT)
 
 # own checks
@@ -142,17 +144,19 @@ spread-bound:
 	python3 tests/cases/spread_bound.py | tail -1
 	! python3 tests/cases/spread_bound.py --unhalved > build/spread_unhalved.log 2>&1
 
-checks: check-slvt-fails release-1-0-rtl-fails eco-checks flow-checks-fail eco-gate flow-gate-fails eco-scan-sim \
-  eco-xprop handoff-fails mutant-proofs spread-bound eco-patch-fails eco-unit eco-checks-fail
+checks: check-slvt-fails release-1-0-rtl-fails spares-checks flow-checks-fail spares-gate flow-gate-fails \
+  spares-gate-fails spares-scan-sim spares-xprop handoff-fails mutant-proofs spread-bound eco-patch-fails eco-unit \
+  eco-checks-fail spares-equivalence-final rehearsal rehearsal-equivalence rehearsal-fails
 
-# every level from a clean checkout: the frozen 1.0 layouts, the 1.1 ECO on them to GDS, the hand-off views, then
-# sign-off of both ECO'd outlines, the revised outline's placement against its 1.0 layout, and the own checks
-signoff: flow-final eco-synth eco-equivalence eco-gds handoff
+# every level from a clean checkout: the frozen 1.0 layouts, the 1.1 ECO on them, the spare pool to GDS, the
+# hand-off views, then sign-off of both 1.2 outlines, the revised outline's placement against its 1.1 layout,
+# and the own checks
+signoff: flow-final eco-synth eco-equivalence spares-gds handoff
 	status=0; \
 	for variant in $(FLOW_VARIANTS); do \
 	  signoff run $(SIGNOFF_CONFIG) -D variant=$$variant || status=1; \
 	done; \
-	signoff run signoff/eco_1_1_revised_placement.toml --only lock,design,bench,placement,frozen,goals \
+	signoff run signoff/spares_1_2_revised_placement.toml --only lock,design,bench,placement,frozen,goals \
 	  --out build/signoff_placement_revised \
 	  || status=1; \
 	$(MAKE) checks || status=1; \

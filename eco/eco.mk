@@ -114,20 +114,20 @@ eco-scan-sim: $(foreach variant,$(ECO_VARIANTS),$(ECO_DIR)/$(variant)/final.v $(
 	    SCAN_REPORT=$(ECO_DIR)/$$variant/scan_report.txt tests/scan/run || exit 1; \
 	done
 
-# equivalence of each ECO'd layout's last netlist with the 1.1 RTL, scan held off
-define eco_final_equivalence
-eco_final_equivalence_$(1)_INPUTS = $(ECO_DIR)/$(1)/9_eco.odb $(RTL) $(ECO_SYNTH_DIR)/$(TOP).v $(EQUIV_SCRIPT)
-eco_final_equivalence_$(1)_SETTINGS = DECODERS=$(DECODERS) $(EQUIV_VERSION) $(PNR_VERSION)
-$(STAMPS)/eco_final_equivalence_$(1).sum: $(ECO_DIR)/$(1)/9_eco.odb $(ECO_SYNTH_DIR)/$(TOP).v
-endef
-$(foreach variant,$(ECO_VARIANTS),$(eval $(call eco_final_equivalence,$(variant))))
+# equivalence of a layout's last netlist with the RTL of rtl/, scan held off: VARIANT, layout folder, stamp key
+define final_equivalence
+$(3)_final_equivalence_$(1)_INPUTS = $(2)/$(1)/9_eco.odb $(RTL) $(ECO_SYNTH_DIR)/$(TOP).v $(EQUIV_SCRIPT)
+$(3)_final_equivalence_$(1)_SETTINGS = DECODERS=$(DECODERS) $(EQUIV_VERSION) $(PNR_VERSION)
+$(STAMPS)/$(3)_final_equivalence_$(1).sum: $(2)/$(1)/9_eco.odb $(ECO_SYNTH_DIR)/$(TOP).v
 
-$(ECO_DIR)/%/final_equivalence/passed: $(STAMPS)/eco_final_equivalence_%.sum
-	mkdir -p $(@D)
-	printf 'read_db %s\nwrite_verilog %s\n' $(ECO_DIR)/$*/9_eco.odb $(@D)/netlist.v > $(@D)/write_netlist.tcl
-	$(PNR_RUN) $(@D)/write_netlist.tcl > $(@D)/write_netlist.log 2>&1
-	$(EQUIV_RUN) $(@D) $(@D)/netlist.v $(ECO_SYNTH_DIR)/stages $(DECODERS) scan -- $(RTL)
-	touch $@
+$(2)/$(1)/final_equivalence/passed: $(STAMPS)/$(3)_final_equivalence_$(1).sum
+	mkdir -p $$(@D)
+	printf 'read_db %s\nwrite_verilog %s\n' $(2)/$(1)/9_eco.odb $$(@D)/netlist.v > $$(@D)/write_netlist.tcl
+	$$(PNR_RUN) $$(@D)/write_netlist.tcl > $$(@D)/write_netlist.log 2>&1
+	$$(EQUIV_RUN) $$(@D) $$(@D)/netlist.v $(ECO_SYNTH_DIR)/stages $(DECODERS) scan -- $(RTL)
+	touch $$@
+endef
+$(foreach variant,$(ECO_VARIANTS),$(eval $(call final_equivalence,$(variant),$(ECO_DIR),eco)))
 
 eco-equivalence-final: $(foreach variant,$(ECO_VARIANTS),$(ECO_DIR)/$(variant)/final_equivalence/passed)
 
