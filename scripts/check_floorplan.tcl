@@ -3,6 +3,16 @@
 source flow/settings.tcl
 source flow/outline/$variant.tcl
 
+proc spare_drives_nothing {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[llength [[$iterm getNet] getITerms]] > 1 || [llength [[$iterm getNet] getBTerms]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # targets of the floorplan and scan
 set target_utilization(base) 60.0
 set target_utilization(revised) 66.0
@@ -298,9 +308,16 @@ if {$gates == 0} {
 # scan chains: from scan_in through every flop to scan_out, one clock each
 set flops {}
 set plain 0
+set idle_spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+
+  # an unused spare flop has every pin tied and stays off the chains
+  if {[string match spare_* [$inst getName]] && [spare_drives_nothing $inst]} {
+    incr idle_spares
+    continue
+  }
   if {![string match SDFH* [$master getName]]} {
     incr plain
     if {$plain <= 5} {
@@ -398,7 +415,7 @@ set unchained [expr {[llength $flops] - [dict size $chained]}]
 if {$unchained != 0 || $plain != 0} {
   fail "$unchained scan flops outside the chains, $plain flops without scan"
 } else {
-  pass "[llength $flops] flops, every one in a chain"
+  pass "[llength $flops] flops, every one in a chain, and $idle_spares unused spare flops"
 }
 
 # routing layers: signals M2 to M7 in the flow, and no signal wire beyond them

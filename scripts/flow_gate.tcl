@@ -104,42 +104,93 @@ run_item unmatched {
   }
 }
 
+# a pin held by a tie cell of the spare pool
+proc on_pool_tie {iterm} {
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  foreach other [[$iterm getNet] getITerms] {
+    set driver [$other getInst]
+    if {[$other isOutputSignal] && [string match spare_* [$driver getName]] \
+      && [string match TIE* [[$driver getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # every warning of check_setup counts, among them unconstrained endpoints
 run_item check_setup {
   tee -variable setup_log {check_setup -verbose}
   set warnings {}
-  set listed {}
+  set listed [dict create]
   set unparsed {}
+  set current ""
   foreach line [split $setup_log \n] {
     if {[regexp {^Warning: (There (is|are) )?(.*?)\.?$} $line -> - - text]} {
       lappend warnings $text
-    } elseif {[regexp {^\s+(\S.*)$} $line -> name]} {
-      lappend listed $name
+      set current $text
+      dict set listed $current {}
+    } elseif {[regexp {^\s+(\S.*)$} $line -> name] && $current ne ""} {
+      dict lappend listed $current $name
     } elseif {[string trim $line] ne ""} {
       lappend unparsed $line
     }
   }
-  # ports without loads are named, because check_setup lists them as endpoints
+
+  # An input port that drives nothing has no path to constrain; sign-off's structure check holds
+  # such ports to the unread inputs that its configuration allows. An unused spare flop's clock is
+  # tied low by the pool, so it is an unclocked register on purpose.
+  set excused {}
   set unloaded 0
-  foreach name $listed {
-    set port [$block findBTerm $name]
-    if {$port eq "NULL" || [$port getIoType] ne "INPUT" || [$port getNet] eq "NULL"} continue
-    if {[llength [[$port getNet] getITerms]] == 0} {
-      incr unloaded
+  set spare_clocks 0
+  foreach text $warnings {
+    set names [dict get $listed $text]
+    set reason ""
+    if {[string match "*unconstrained endpoint*" $text]} {
+      foreach name $names {
+        set port [$block findBTerm $name]
+        if {$port ne "NULL" && [$port getIoType] eq "INPUT" && [$port getNet] ne "NULL" \
+          && [llength [[$port getNet] getITerms]] == 0} {
+          incr unloaded
+        } else {
+          set reason "not an unloaded port: $name"
+        }
+      }
+    } elseif {[string match "*unclocked register*" $text]} {
+      foreach name $names {
+        set inst [$block findInst [file dirname $name]]
+        if {$inst ne "NULL" && [string match spare_* [$inst getName]] && [drives_nothing $inst] \
+          && [on_pool_tie [$inst findITerm [file tail $name]]]} {
+          incr spare_clocks
+        } else {
+          set reason "not an unused spare's clock: $name"
+        }
+      }
+    } else {
+      set reason "no excuse"
+    }
+    if {$reason eq "" && [llength $names]} {
+      lappend excused $text
     }
   }
-  # an input port that drives nothing has no path to constrain; sign-off's structure check
-  # holds such ports to the unread inputs that its configuration allows
-  set only_unloaded [expr {[llength $warnings] == 1 && [string match "*unconstrained endpoint*" [lindex $warnings 0]] \
-    && $unloaded == [llength $listed]}]
+  set open {}
+  foreach text $warnings {
+    if {$text ni $excused} {
+      lappend open $text
+    }
+  }
   if {[llength $unparsed]} {
     verdict check_setup 1 "unparsed line '[lindex $unparsed 0]'"
-  } elseif {$only_unloaded} {
-    verdict check_setup 0 "no unconstrained endpoints but $unloaded input ports without loads: [first_five $listed]"
-  } elseif {[llength $warnings]} {
-    verdict check_setup 1 "[join $warnings "; "] ($unloaded input ports without loads): [first_five $listed]"
+  } elseif {[llength $open]} {
+    set names {}
+    foreach text $open {
+      lappend names {*}[dict get $listed $text]
+    }
+    verdict check_setup 1 "[join $open "; "]: [first_five $names]"
   } else {
-    verdict check_setup 0 "no unconstrained endpoints, unclocked registers or loops"
+    verdict check_setup 0 "no unconstrained endpoints, unclocked registers or loops, but $unloaded input ports without\
+      loads and $spare_clocks tied clocks of unused spare flops"
   }
 }
 
@@ -263,6 +314,8 @@ run_item wiring {
   }
 }
 
+set idle_spares {}
+
 # every cell drives something; unused second outputs of multi-output cells, such as a full
 # adder's carry when only its sum is used, are normal and only counted
 run_item unloaded {
@@ -282,7 +335,9 @@ run_item unloaded {
     }
     if {$outputs == 0} continue
     incr cells
-    if {[drives_nothing $inst]} {
+    if {[drives_nothing $inst] && [string match spare_* [$inst getName]]} {
+      lappend ::idle_spares $inst
+    } elseif {[drives_nothing $inst]} {
       lappend unloaded "[$inst getName] ([[$inst getMaster] getName])"
     } elseif {$used < $outputs} {
       incr partly
@@ -293,7 +348,25 @@ run_item unloaded {
   } elseif {[llength $unloaded]} {
     verdict unloaded 1 "[llength $unloaded] of $cells cells drive nothing: [first_five $unloaded]"
   } else {
-    verdict unloaded 0 "$cells cells each drive a pin or port; $partly multi-output cells leave an output unused"
+    verdict unloaded 0 "$cells cells each drive a pin or port, [llength $::idle_spares] unused spares aside; $partly multi-output cells leave an output unused"
+  }
+}
+
+# every input of an unused spare hangs on a tie cell of the pool
+run_item spares {
+  set floating {}
+  foreach inst $::idle_spares {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} continue
+      if {![on_pool_tie $iterm]} {
+        lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $floating]} {
+    verdict spares 1 "[llength $floating] inputs of unused spares are not tied by the pool: [first_five $floating]"
+  } else {
+    verdict spares 0 "[llength $::idle_spares] unused spares, every input tied by a tie cell of the pool"
   }
 }
 

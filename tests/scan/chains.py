@@ -103,7 +103,11 @@ def main():
         return 1
 
     instances, loads = read_netlist(args.netlist)
-    flops = sum(1 for master, _ in instances.values() if SCAN_FLOP.match(master))
+    # an unused spare flop drives nothing and stays off the chains
+    spares = sum(1 for name, (master, connections) in instances.items()
+                 if SCAN_FLOP.match(master) and name.startswith("spare_")
+                 and len(loads.get(connections.get("QN", ""), [])) <= 1)
+    flops = sum(1 for master, _ in instances.values() if SCAN_FLOP.match(master)) - spares
     errors = []
     lengths = []
     inverted = []
@@ -126,7 +130,7 @@ def main():
         rows.append(f"{chain:5d} {length:6d} {inversions - len(order):9d} {'inverted' if inversions % 2 else 'true':>8s}  {order[-1] if order else '-'}")
 
     if not errors and covered != flops:
-        errors.append(f"the chains hold {covered} of {flops} scan flops")
+        errors.append(f"the chains hold {covered} of {flops} scan flops, {spares} unused spare flops aside")
     for error in errors:
         print(f"chains: {error}")
     if errors:
