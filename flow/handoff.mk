@@ -1,13 +1,13 @@
-# the layouts and sign-off configuration handed over: release 1.1, the ECO'd layouts
-HANDOFF_LAYOUT ?= build/eco
-HANDOFF_CONFIG ?= signoff/eco_1_1.toml
+# the layouts and sign-off configuration handed over: release 1.2, the 1.1 layouts with the spare pool
+HANDOFF_LAYOUT ?= build/spares
+HANDOFF_CONFIG ?= signoff/spares_1_2.toml
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
 HANDOFF_THREADS = 4
 PYTHON_EXE ?= python3
 
 handoff_scripts = flow/handoff.mk flow/handoff.tcl flow/handoff_check.tcl flow/handoff_gds.py flow/handoff_config.py \
-  flow/gds.py scripts/check_sums.py
+  flow/handoff_spares.tcl flow/gds.py scripts/check_sums.py
 
 # the release's RTL, listed by sum in the hand-off
 handoff_rtl = $(sort $(shell find rtl -type f)) design.json
@@ -17,7 +17,7 @@ handoff_scan_table = $(firstword $(wildcard $(HANDOFF_LAYOUT)/$(1)/scan_chains.t
 
 define handoff_variant_stamps
 handoff_$(1)_INPUTS = $(handoff_scripts) $(HANDOFF_LAYOUT)/$(1)/9_eco.odb $(HANDOFF_LAYOUT)/$(1)/final.def \
-  $(HANDOFF_LAYOUT)/$(1)/final.gds $(call handoff_scan_table,$(1)) $(wildcard flow/pins/*.pins) $(wildcard signoff/*.toml) \
+  $(HANDOFF_LAYOUT)/$(1)/final.gds $(HANDOFF_LAYOUT)/$(1)/spares.txt $(call handoff_scan_table,$(1)) $(wildcard flow/pins/*.pins) $(wildcard signoff/*.toml) \
   $(handoff_rtl) $(flow_common)
 handoff_$(1)_SETTINGS = VARIANT=$(1) HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) HANDOFF_CONFIG=$(HANDOFF_CONFIG) HANDOFF_CORNERS=$(HANDOFF_CORNERS) HANDOFF_THREADS=$(HANDOFF_THREADS) $(flow_settings)
 $(STAMPS)/handoff_$(1).sum: $(HANDOFF_LAYOUT)/$(1)/9_eco.odb $(HANDOFF_LAYOUT)/$(1)/final.gds
@@ -59,6 +59,7 @@ build/handoff/%/views.sha256: $(STAMPS)/handoff_%.sum
 	done
 	cp flow/pins/*.pins $(handoff_dir)/pins/
 	cp $(call handoff_scan_table,$*) $(handoff_dir)/scan_chains.txt
+	cp $(HANDOFF_LAYOUT)/$*/spares.txt $(handoff_dir)/$(TOP)_spares.txt
 	HANDOFF_CONFIG=$(HANDOFF_CONFIG) $(PYTHON_EXE) flow/handoff_config.py copy $* $(handoff_dir) | sed "s/^/$* /"
 	{ echo "# rtl/ and design.json of the release, by path from the project's root"; sha256sum $(handoff_rtl); } \
 	  > $(handoff_dir)/rtl.sha256
@@ -89,6 +90,8 @@ build/handoff/%/views.sha256: $(STAMPS)/handoff_%.sum
 	  $(handoff_work)/restreamed.gds $(TOP),$(TOP).gds)
 	$(call handoff_read_back,config,HANDOFF_CONFIG=$(HANDOFF_CONFIG) $(PYTHON_EXE) flow/handoff_config.py check $* $(handoff_dir),\
 	  $$(sed "s/:.*//" $(handoff_dir)/signoff/includes.txt) signoff/includes.txt)
+	$(call handoff_read_back,spares,HANDOFF_DB=$(handoff_dir)/$(TOP).odb HANDOFF_VIEW=$(handoff_dir)/$(TOP)_spares.txt \
+	  $(PNR_RUN) flow/handoff_spares.tcl,$(TOP)_spares.txt)
 	$(call handoff_read_back,rtl,$(PYTHON_EXE) scripts/check_sums.py $(handoff_dir)/rtl.sha256 .,rtl.sha256)
 
 # every file handed over, once each has been read back
@@ -158,6 +161,9 @@ handoff-fails: build/handoff/base/views.sha256
 	  build/handoff_work/base/restreamed.gds $(TOP))
 	$(PYTHON_EXE) tests/cases/handoff_config_include_removed.py build/handoff/base $(handoff_damaged)/config
 	$(call handoff_must_fail,config,HANDOFF_CONFIG=$(HANDOFF_CONFIG) $(PYTHON_EXE) flow/handoff_config.py check base $(handoff_damaged)/config)
+	$(PYTHON_EXE) tests/cases/handoff_spares_moved.py $(handoff_base)_spares.txt $(handoff_damaged)/$(TOP)_spares.txt
+	$(call handoff_must_fail,spares,HANDOFF_DB=$(handoff_base).odb HANDOFF_VIEW=$(handoff_damaged)/$(TOP)_spares.txt \
+	  $(PNR_RUN) flow/handoff_spares.tcl)
 	$(PYTHON_EXE) tests/cases/handoff_rtl_sum_changed.py build/handoff/base/rtl.sha256 $(handoff_damaged)/rtl.sha256
 	$(call handoff_must_fail,rtl,$(PYTHON_EXE) scripts/check_sums.py $(handoff_damaged)/rtl.sha256 .)
 	echo "handoff-fails: every read-back failed on its damaged view"

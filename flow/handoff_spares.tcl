@@ -1,0 +1,80 @@
+read_db $::env(HANDOFF_DB)
+set view $::env(HANDOFF_VIEW)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set failures 0
+proc fail {message} {
+  puts "handoff_check: FAIL $message"
+  incr ::failures
+}
+
+# the net that holds an unused spare's inputs, or the tie cell's own output
+proc tie_net {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    if {[string match TIELO* [[$inst getMaster] getName]] || [$iterm isInputSignal]} {
+      set net [$iterm getNet]
+      lappend nets [expr {$net eq "NULL" ? "-" : [$net getName]}]
+    }
+  }
+  set nets [lsort -unique $nets]
+  if {[llength $nets] == 0} {
+    return "-"
+  }
+  return [join $nets ,]
+}
+
+# each line of the view against the database
+set listed 0
+set clusters {}
+set file [open $view]
+foreach line [split [read $file] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  if {[llength $line] != 7} {
+    fail "unread line in $view: $line"
+    continue
+  }
+  lassign $line name master cluster x y orient net
+  incr listed
+  lappend clusters $cluster
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    fail "$name of $view is not in the database"
+    continue
+  }
+  if {![string match "spare_${cluster}_*" $name]} {
+    fail "$name is listed in cluster $cluster"
+  }
+  if {[[$inst getMaster] getName] ne $master} {
+    fail "$name is a [[$inst getMaster] getName], not a $master"
+  }
+  lassign [$inst getLocation] db_x db_y
+  if {$db_x != round($x * $dbu) || $db_y != round($y * $dbu)} {
+    fail "$name stands at ([expr {$db_x / double($dbu)}], [expr {$db_y / double($dbu)}]), not ($x, $y)"
+  }
+  if {[$inst getOrient] ne $orient} {
+    fail "$name is oriented [$inst getOrient], not $orient"
+  }
+  if {[tie_net $inst] ne $net} {
+    fail "$name hangs on [tie_net $inst], not $net"
+  }
+}
+close $file
+
+# and every spare of the database in the view
+set spares 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+  }
+}
+if {$spares != $listed || $spares == 0} {
+  fail "$view lists $listed spare cells where the database has $spares"
+}
+if {$failures > 0} {
+  error "handoff_check: FAIL"
+}
+puts "handoff_check: $view lists $listed spare cells in [llength [lsort -unique $clusters]] clusters, each at its place with its master, orientation and tie net"
+puts "handoff_check: pass spares"
