@@ -107,13 +107,13 @@ build/flow/%/layout.png: $(STAMPS)/flow_%_picture.sum
 	QT_QPA_PLATFORM=offscreen $(flow_env) FLOW_STAGE=final \
 	  $(OPENROAD) -exit -no_init flow/picture.tcl > build/flow/$*/picture.log 2>&1
 
-# the committed picture of the routed base layout, as release 1.1's ECO left it
-doc_picture_INPUTS = flow/picture.tcl flow/settings.tcl build/eco/base/final.def
-$(STAMPS)/doc_picture.sum: build/eco/base/9_eco.odb
+# the committed picture of the routed base layout of release 1.2
+doc_picture_INPUTS = flow/picture.tcl flow/settings.tcl build/spares/base/final.def
+$(STAMPS)/doc_picture.sum: build/spares/base/9_eco.odb
 
 doc/layout.png: $(STAMPS)/doc_picture.sum
-	QT_QPA_PLATFORM=offscreen VARIANT=base FLOW_BUILD=build/eco/base FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
-	  FLOW_STAGE=final FLOW_IMAGE=$@ FLOW_IMAGE_WIDTH=800 $(OPENROAD) -exit -no_init flow/picture.tcl > build/eco/base/picture_doc.log 2>&1
+	QT_QPA_PLATFORM=offscreen VARIANT=base FLOW_BUILD=build/spares/base FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
+	  FLOW_STAGE=final FLOW_IMAGE=$@ FLOW_IMAGE_WIDTH=800 $(OPENROAD) -exit -no_init flow/picture.tcl > build/spares/base/picture_doc.log 2>&1
 
 # sign-off's supply feed points for each outline, generated from the grid stage and committed
 signoff/power_base.toml: $(STAMPS)/flow_base_power.sum
