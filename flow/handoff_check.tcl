@@ -464,9 +464,15 @@ switch $check {
       lappend lengths [expr {[llength $entries($chain)] - 1}]
     }
 
+    # an unused spare flop drives nothing and stays off the chains
     set scan_flops 0
+    set spare_flops 0
     foreach inst [$block getInsts] {
-      if {[string match SDFH* [[$inst getMaster] getName]]} {
+      if {![string match SDFH* [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm QN] getNet]
+      if {[string match spare_* [$inst getName]] && ($output eq "NULL" || [llength [$output getITerms]] <= 1)} {
+        incr spare_flops
+      } else {
         incr scan_flops
       }
     }
@@ -474,7 +480,7 @@ switch $check {
       fail "$view lists $listed flops of the netlist's $scan_flops scan flops"
     }
     puts "handoff_check: $view chains [llength $lengths], lengths $lengths, scan flops $scan_flops,\
-      links through inverter pairs $inverted_links"
+      unused spare flops $spare_flops, links through inverter pairs $inverted_links"
   }
 
   def {
