@@ -148,7 +148,12 @@ chains. A change that uses a flop moves its clock pin onto the nearest leaf
 net of the clock it needs, and the flop then sees that leaf's arrival. The
 spare stage lists, for every cluster and clock, the nearest leaf net and
 the offset of its registers' slow-corner arrival from the clock's mean, in
-``build/spares/VARIANT/clusters.txt``. A used flop stays outside the chains
+``build/spares/VARIANT/clusters.txt``. A core_clk leaf lies within 7.3 um
+of every cluster, and the offsets of those nearest leaves range from -6.9
+to +9.8 ps over both outlines, well inside the 30 ps skew that the tree is
+built to. axi_clk clocks only the 107 register-port flops in the west of
+the band, so an axi_clk leaf lies within 15 um of clusters b0 to b2 only,
+and a change in the register port takes its flops from those. A used flop stays outside the chains
 unless the change also stitches it, which the floorplan and scan check
 reports.
 

@@ -171,8 +171,8 @@ copy of each base view and requires every read-back to fail on it.
 =========================== ============= ========================================== ==========================
 file                        mode, corner  built by                                   register files
 =========================== ============= ========================================== ==========================
-liskeard_vd.odb             all           the ECO stage, the routed database         
-liskeard_vd.def             all           the ECO stage, from the same database      
+liskeard_vd.odb             all           the spare stage, the routed database       
+liskeard_vd.def             all           the spare stage, from the same database    
 liskeard_vd.gds             all           the DEF streamed by KLayout with the       empty cells, no layout
                                           library layouts (``flow/gds.py``)
 liskeard_vd.lef             all           write_abstract_lef on the routed database
@@ -195,6 +195,9 @@ pins/\*.pins                all           ``flow/pins/`` as in the tree
 signoff/\*.toml             all           the outline's sign-off configuration as
                                           in the tree, with every file it includes
 signoff/includes.txt        all           which configuration includes which
+liskeard_vd_spares.txt      all           the spare stage: every spare cell's name,
+                                          master, cluster, place, orientation and
+                                          tie net
 rtl.sha256                  all           the sha256 of every file of ``rtl/`` and
                                           of ``design.json`` in the tree, read back
                                           against the tree
@@ -244,6 +247,8 @@ chain table                 the netlist: each entry shifts from the one before i
                             buffers and pairs of inverters, and every scan flop is listed
 GDS                         the DEF streamed again and compared cell by cell, on every layer
 sign-off configuration      each file parsed, with every include present
+spare list                  the router, against the database: each spare's master, place,
+                            orientation and tie net, and the count of spare cells
 =========================== =================================================================
 
 Outlines
@@ -286,3 +291,77 @@ Software that read SYMBOL_COUNT as a count since the last read must take the
 difference of two reads modulo 2\ :sup:`32` instead, and must write MARGIN
 to clear it. Test programs that shift a known pattern through the chains
 must use the release 1.1 chain table, which the hand-off carries.
+
+Metal-only changes
+------------------
+
+From release 1.2 a logic fix can be made on the base layers of either
+outline, with new metal and vias only. The spare list of the hand-off
+(``liskeard_vd_spares.txt``) gives every spare cell's name, master, cluster,
+place, orientation and tie net, and :doc:`floorplan` describes the pool.
+Spares are chosen from the cluster nearest the logic to be changed. No cell
+in the design is ever more than 30 um (Manhattan) from a spare of each
+function.
+
+A change is written as a list of edits, one a line, and applied by
+``eco/metal_eco.tcl`` to the released database:
+
+=================================== ==========================================================
+edit                                effect
+=================================== ==========================================================
+``release CELL PIN``                takes a spare's input off its cluster's tie net
+``cut CELL PIN``                    takes any pin off its net
+``connect CELL PIN NET``            puts a released spare pin, an open spare output or a cut
+                                    pin onto NET, which is made if it is new
+=================================== ==========================================================
+
+The stage stops if a cell, place, orientation or fill cell changes, if a
+pin that is neither a spare's nor a cut one is connected, if a net changes
+its pins without an edit, or if a touched net is left with fewer than two
+pins. It routes only the touched nets, with every other wire kept, and make
+then compares every other net of the DEF with the released one.
+``make metal-eco METAL_EDITS=FILE METAL_VARIANT=base METAL_DIR=DIR`` runs it,
+and ``eco/1_2/rehearsal.txt`` is an example, which wires two spare
+inverters as a buffer into a register-port net.
+
+A spare flop's clock, data, scan-in and scan-enable pins all sit on the tie
+net. A change that uses one releases them, connects the clock pin to the
+leaf net of the needed clock that ``clusters.txt`` of the spare stage names
+for its cluster, and ties or connects scan-in and scan-enable. The flop is
+outside the scan chains unless the change stitches it in, and the chain
+table must then be updated.
+
+These checks show a change to be metal-only and correct:
+
+- sign-off's frozen check with keep = ["base_layers"] against the released
+  DEF, which holds the same cells in the same places, fill included
+  (``signoff/rehearsal_1_2.toml``, run with ``--only frozen``), and which
+  fails on a copy with one cell moved or added (``make rehearsal-fails``),
+- the equivalence of the changed layout's netlist with the changed RTL,
+- and a whole sign-off run of the changed layout, with the release's
+  configuration.
+
+The rehearsal of release 1.2 passed the first two on the base outline
+(``runs/spares_1_2.rst``). It is not part of the release.
+
+Release 1.2
+-----------
+
+Release 1.2 adds the spare-cell pool to the routed release 1.1 layouts of
+both outlines. It changes the layout only.
+
+===================================== ==========================================
+item                                  release 1.2 against release 1.1
+===================================== ==========================================
+ports, pin order and pin shapes       unchanged
+outline, rows and supply grid         unchanged
+register map and function             unchanged
+scan chains and chain table           unchanged
+cells                                 576 spare cells and their 32 tie nets
+                                      added on each outline
+placement of the 1.1 cells            unchanged (none moved, resized or
+                                      removed)
+wires of the 1.1 nets                 unchanged
+timing models                         written again from the 1.2 layouts
+hand-off                              the spare list added
+===================================== ==========================================

@@ -18,3 +18,7 @@ eco_1_1,base,216.000 x 108.000,49739,9_eco,7.3,0,12.4,4,0,13590,60.6,netlist ECO
 eco_1_1,revised,216.000 x 98.400,49739,9_eco,27.2,0,12.7,1,0,13341,65.4,netlist ECO on the routed 1.0 layout: 25 cells added and 45 removed; SIGNOFF PASS
 release_1.1,base,216.000 x 108.000,49739,9_eco,7.3,0,12.4,4,0,13590,60.6,clean build of 6369347: SIGNOFF PASS and --release PASS
 release_1.1,revised,216.000 x 98.400,49739,9_eco,27.2,0,12.7,1,0,13341,65.4,clean build of 6369347: SIGNOFF PASS; --release PASS on its second run
+spares_trial,base,216.000 x 108.000,49739,spares,7.3,0,12.4,4,0,13666,60.9,first spare placement in the nearest fill: 59 routed 1.1 nets moved by the router; spots under M2 wires and V1 or V2 vias then left out
+spares_1_2,base,216.000 x 108.000,49739,spares,7.3,0,12.4,4,0,13666,60.9,576 spares in the routed 1.1 layout: 0 cells moved and 0 1.1 nets changed; SIGNOFF PASS
+spares_1_2,revised,216.000 x 98.400,49739,spares,27.0,0,12.7,1,0,13417,65.8,the same pool in the routed 1.1 layout: 0 cells moved and 0 1.1 nets changed; SIGNOFF PASS
+rehearsal_1_2,base,216.000 x 108.000,49739,metal_eco,7.3,0,12.4,4,0,13666,60.9,two spare inverters as a buffer on a register-port net: base_layers kept and proved equal to the RTL; not released

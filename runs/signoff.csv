@@ -55,3 +55,31 @@ liskeard_vd-revised,setup_slack_ns,0.032898
 liskeard_vd-revised,synth_cells,49807
 liskeard_vd-revised,timed_endpoints,43492
 liskeard_vd-revised,wire_length_um,288540
+liskeard_vd-spares_1_2-base,bench_symbols_per_cycle,2
+liskeard_vd-spares_1_2-base,cell_area_um2,8728.68
+liskeard_vd-spares_1_2-base,core_area_um2,22632.8
+liskeard_vd-spares_1_2-base,die_area_um2,23328
+liskeard_vd-spares_1_2-base,excepted_endpoints,8
+liskeard_vd-spares_1_2-base,exceptions,6
+liskeard_vd-spares_1_2-base,hold_slack_ns,0.012281
+liskeard_vd-spares_1_2-base,max_delays_ns,0.851
+liskeard_vd-spares_1_2-base,period_ns,0.851
+liskeard_vd-spares_1_2-base,power_mw,226.229
+liskeard_vd-spares_1_2-base,setup_slack_ns,0.01779
+liskeard_vd-spares_1_2-base,synth_cells,49739
+liskeard_vd-spares_1_2-base,timed_endpoints,43428
+liskeard_vd-spares_1_2-base,wire_length_um,288520
+liskeard_vd-spares_1_2-revised,bench_symbols_per_cycle,2
+liskeard_vd-spares_1_2-revised,cell_area_um2,8480.05
+liskeard_vd-spares_1_2-revised,core_area_um2,20554.3
+liskeard_vd-spares_1_2-revised,die_area_um2,21254.4
+liskeard_vd-spares_1_2-revised,excepted_endpoints,8
+liskeard_vd-spares_1_2-revised,exceptions,6
+liskeard_vd-spares_1_2-revised,hold_slack_ns,0.011925
+liskeard_vd-spares_1_2-revised,max_delays_ns,0.851
+liskeard_vd-spares_1_2-revised,period_ns,0.851
+liskeard_vd-spares_1_2-revised,power_mw,224.852
+liskeard_vd-spares_1_2-revised,setup_slack_ns,0.032781
+liskeard_vd-spares_1_2-revised,synth_cells,49739
+liskeard_vd-spares_1_2-revised,timed_endpoints,43428
+liskeard_vd-spares_1_2-revised,wire_length_um,288993

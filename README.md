@@ -7,39 +7,39 @@ pair), with eight block-parallel sliding-window Viterbi decoders, each with
 three register-file macros, and an AXI4-Lite register port on a synchronous
 half-rate clock. It is one flat level, liskeard_vd, in ASAP7, delivered in a
 base outline and a revised, shorter one for the grown crosstalk canceller to
-the south. Release 1.1, the current one, removes the registers' read side
-effects by an ECO on the routed release 1.0 layouts.
+the south. Release 1.2, the current one, adds a pool of spare cells to both
+routed layouts, ready for metal-only changes. Release 1.1 removed the
+registers' read side effects by an ECO on the routed release 1.0 layouts.
 
 ![routed base layout](doc/layout.png)
 
 ## Targets and results
 
-The figures below are those of release 1.1. They come from the whole
+The figures below are those of release 1.2. They come from the whole
 sign-off runs recorded in `runs/signoff.csv` (names
-liskeard_vd-eco_1_1-base and liskeard_vd-eco_1_1-revised), on layouts built
-by make from the tree of commit 8839016 (`runs/eco_1_1.rst`), and the
-release run of commit 6369347 from a clean checkout repeated each of them
-(`runs/release.rst`).
+liskeard_vd-spares_1_2-base and liskeard_vd-spares_1_2-revised), on layouts
+built by make from the tree of commit 4dfceb8 (`runs/spares_1_2.rst`).
 Setup is at the slow corner (SS, 5% OCV, 10% on the typical-only register
 files), hold at the fast one.
 
 | target | specification | base | revised |
 |---|---|---|---|
 | sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks, frozen included) | SIGNOFF PASS (29 checks, frozen included) |
-| core clock | 851 ps | setup +17.8 ps, hold +12.3 ps | setup +32.9 ps, hold +11.9 ps |
+| core clock | 851 ps | setup +17.8 ps, hold +12.3 ps | setup +32.8 ps, hold +11.9 ps |
 | AXI clock | 1702 ps, synchronous | in the same runs | in the same runs |
 | throughput | 2 symbols a cycle | 2.00 (bench workload) | same RTL |
 | uncertainty | setup 25 ps core, 50 ps AXI, hold 8 ps | as specified, plus 20 ps pin skew between the clocks | same |
-| port budgets | eq 340 ps in, pcs 425 ps out, AXI 850 ps | met; port skew 7.9 ps | met; port skew 9.6 ps |
+| port budgets | eq 340 ps in, pcs 425 ps out, AXI 850 ps | met | met |
 | outline | 2:1, long side north; die area goal | 216.000 x 108.000 um, 23,328 um2 | 216.000 x 98.400 um (9.600 um strip), 21,254.4 um2 |
-| utilization | 60% base, 66% revised | 60.6% | 65.4% |
+| utilization | 60% base, 66% revised | 60.9% | 65.8% |
 | routing layers | signals M1 to M7, grid on M8 and M9 | M2 to M7, 0 router violations | same |
-| SLVT share | at most 35% of cells | 4.5% | 4.5% |
+| SLVT share | at most 35% of cells | 4.4% | 4.5% |
 | static IR drop | at most 3% per rail | 2.09% | 2.03% |
 | cells | at most 100,000 synthesized | 49,739 (DECODERS = 8) | the base's closed netlist |
 | SRAM macros | one ring, survivor and reverse file per decoder | 24 at 8 decoders | same |
-| frozen netlist | revised equal to base, pins kept | reference | logic and pin order: 0 changes against the ECO'd base |
-| ECO placement | 1.0 layout kept | 0 cells moved or resized; 25 added, 47 removed | 0 moved or resized; 25 added, 45 removed |
+| frozen netlist | revised equal to base, pins kept | reference | logic and pin order: 0 changes against the 1.2 base |
+| spare pool | 1.1 layout kept | 576 spares; 0 cells moved, resized or removed; 0 1.1 nets changed | same |
+| spare reach | 30 um (own target) | 29.3 um | 25.7 um |
 | pins | north and west from the north-west corner, south x kept | reference | equal to 1 nm (`scripts/compare_pins`) |
 
 The requirements' 77,000 cells and 18 macros were estimates for six
@@ -47,13 +47,70 @@ decoders. The first synthesis gave 49,807 cells at eight decoders, the
 largest accepted size (`runs/synthesis.rst`), and the specification's
 bound is twice that; nothing was padded or cut. The 1.1 RTL synthesizes
 to 49,739 cells, but the layouts carry the 1.0 closed netlist with the
-ECO's patch, not that synthesis.
+1.1 patch and the spare pool, not that synthesis.
 Sign-off puts the workload's power at 226 mW, of which 193 mW are the
 register files: their Liberty gives 6.3 mW each and sign-off adds the
 specified 2.5, 1.5 or 0.8 mW on top. The grid is sized for that figure
 (`runs/supply_grid.rst`), so the drop would be lower at the specified
 macro powers alone. The register files' timing and power views are typical
 only, so paths through them and their power are estimates.
+
+## Release 1.2
+
+Release 1.2 adds a pool of 576 spare cells to the routed 1.1 layouts of
+both outlines, so that a later fix can be made by changing metal and vias
+alone. It changes the layout only: function, ports, pins, outline, register
+map and scan chains are those of release 1.1, and the hand-off adds the
+spare list (`doc/integration.rst`, "Release 1.2").
+
+- 32 clusters of 18 cells: two inverters, a buffer, two NAND2 and two NOR2,
+  AOI21, OAI21, AOI22, OAI22, XOR2, XNOR2, AO22 (a mux with an inverter),
+  two scan flops, and a tie-high and a tie-low cell, all RVT. Three clusters
+  stand in each of the eight logic columns between the macro spines and
+  eight along the band (`doc/floorplan.rst`, "Spare cells").
+- Every input is tied to the cluster's own tie-low cell and every output is
+  open. The spare flops' clocks are tied too, so the clock tree is as signed
+  off; a change that uses one moves its clock to the nearest leaf.
+- The farthest any cell stands from a spare of each function is 29.3 um on
+  base and 25.7 um on revised, against a target of 30 um, which 60 um of
+  wire at the slow corner turns into about 43 ps, 5% of the core period.
+- The pool takes 75.6 um2, 0.33 and 0.37 point of utilization.
+
+The pool was inserted as a placement ECO on the routed 1.1 databases
+(`eco/1_2/spares.tcl`): only fill under the spares was taken out, every
+other cell stayed fixed, and only the 32 tie nets were routed. A spare takes
+only fill that no routed M2 wire or low via crosses, so no 1.1 net changed:
+make compares every other net of the DEF with the 1.1 one. A first try
+without that rule moved 59 routed nets (`runs/spares_1_2.rst`).
+
+A scripted metal-only stage (`eco/metal_eco.tcl`) applies a list of
+release, cut and connect edits to spare pins and routes only the touched
+nets, refusing any change of cell, place or fill. Its rehearsal on a
+scratch copy of the base, two spare inverters wired as a buffer into a
+register-port net, passed sign-off's frozen check with keep base_layers,
+was proved equal to the RTL, and the same check failed on copies with one
+cell moved or added. The rehearsal is not released.
+
+The current RTL is in `rtl/`: release 1.2 changes no RTL, so `rtl/`,
+`model/`, `tb/` and `tests/` hold the sources of release 1.1, which the
+bench, synthesis of the 1.1 RTL and every equivalence run read.
+Up to commit 6369347 the 1.1 changes were patches in `eco/1_1/` that make
+applied to a copy. The layouts still start from release 1.0's RTL, which
+make derives in `build/release_1_0/rtl`: a copy of `rtl/` with the RTL
+change of the ECO (`eco/1_1/rtl.patch`) taken back. Every file of that copy
+is checked against the sums of commit c706659 in `eco/1_0/rtl.sha256`, and a
+missing, extra or changed file stops the build before synthesis.
+`make release-1-0-rtl-fails` shows the check failing on damaged copies.
+Built this way from an empty build folder, the 1.0 and 1.1 synthesized
+netlists and the 1.0 and ECO'd DEFs of both outlines were byte for byte
+those of a build of commit 6369347 (`runs/layout_sums_1_1.txt`).
+
+Signed off: both 1.2 outlines, SIGNOFF PASS on every check in whole runs
+with `--record`, with logic, placement, clock tree, pins and outline held to
+each outline's 1.1 layout and 0 cells moved, resized or removed, the
+revised logic and pin order held to the 1.2 base, and every own check
+passing. Against 1.1, setup and hold moved by at most 0.12 ps and the drop
+not at all (`runs/spares_1_2.rst`).
 
 ## Release 1.1
 
@@ -81,19 +138,6 @@ command logic), proved equal to the 1.1 RTL, taken onto the routed layout
 with no cell of the 1.0 layout moved, and routed again on the 71 nets whose
 pins changed. `runs/eco_1_1.rst` has the patch by cell, the proofs and the
 before-and-after figures.
-
-`rtl/`, `model/`, `tb/` and `tests/` hold the sources of release 1.1, which
-the bench, synthesis of the 1.1 RTL and every equivalence run with it read.
-Up to commit 6369347 the 1.1 changes were patches in `eco/1_1/` that make
-applied to a copy. The layouts still start from release 1.0's RTL, which
-make derives in `build/release_1_0/rtl`: a copy of `rtl/` with the RTL
-change of the ECO (`eco/1_1/rtl.patch`) taken back. Every file of that copy
-is checked against the sums of commit c706659 in `eco/1_0/rtl.sha256`, and a
-missing, extra or changed file stops the build before synthesis.
-`make release-1-0-rtl-fails` shows the check failing on damaged copies.
-Built this way from an empty build folder, the 1.0 and 1.1 synthesized
-netlists and the 1.0 and ECO'd DEFs of both outlines were byte for byte
-those of a build of commit 6369347 (`runs/layout_sums_1_1.txt`).
 
 Release 1.1 is commit 6369347. From a fresh clone of it with an empty build
 folder, `make signoff` rebuilt the 1.0 layouts, made the ECO on both, wrote
@@ -125,17 +169,23 @@ command (1.6d).
 
 Closed:
 
-- Both ECO'd outlines pass every sign-off check in whole runs of the
+- Both 1.2 outlines pass every sign-off check in whole runs of the
   installed `signoff` command, the goals on each outline's die area and on
-  the ECO's moved and resized cells included. The revised layout carries the
-  base's closed netlist with the same patch, and sign-off's frozen check
-  proves its logic and pin order equal to the ECO'd base. A second
-  configuration proves the revised outline's placement equal to its own 1.0
-  layout but for the cells that the patch removes.
-- Both patched netlists, the 1.1 synthesized netlist and both ECO'd
-  layouts' netlists are proved equal to the 1.1 RTL, and a patch with its
-  rectification tie flipped is found unequal.
-- The project's own checks pass on both ECO'd outlines: scan shift through
+  moved, resized and removed cells included. Sign-off's frozen check holds
+  each to its 1.1 layout (logic, placement, clock tree, pins and outline,
+  the spares excepted), and the revised logic and pin order to the 1.2
+  base. A second configuration holds the revised placement to its own 1.1
+  layout.
+- The spare pool's reach is within its 30 um target on both outlines, no
+  1.1 net changed its wires, and the gate fails on an unloaded cell outside
+  the pool and on a spare with a floating input.
+- The metal-only stage's rehearsal passes sign-off's base_layers check and
+  the equivalence proof, and the check fails on a moved and on an added
+  cell.
+- Both patched netlists, the 1.1 synthesized netlist, both 1.2 layouts'
+  netlists and the rehearsal's are proved equal to the RTL, and a patch with
+  its rectification tie flipped is found unequal.
+- The project's own checks pass on both 1.2 outlines: scan shift through
   all eight chains against the 1.1 chain table, the four-state run after
   reset (RTL, synthesized netlist and both layouts' netlists), utilization, clock insertion (axi_clk within 20 ps of core_clk),
   floorplan and scan targets, the routed-layout gate, the SLVT share, the
@@ -148,8 +198,8 @@ Closed:
 - The largest path-metric spread that any input gives is 48
   (`tests/cases/spread_bound.py`, specification, Metric bound), and the
   bench drives every decoder's MARGIN to exactly 48.
-- `make handoff` writes and reads back every view of both ECO'd outlines
-  (`doc/integration.rst`).
+- `make handoff` writes and reads back every view of both 1.2 outlines,
+  the spare list included (`doc/integration.rst`).
 
 Open and noted:
 
@@ -176,6 +226,12 @@ Open and noted:
   the platform holds no other.
 - liskeard_vd is one flat level, so no flat timing across a hierarchy is
   needed and none is run.
+- No change that uses a spare flop has been rehearsed; the clock leaf that
+  such a change would take, and its skew, are the spare stage's estimate.
+  The rehearsal ran on the base outline only, and a whole sign-off run of
+  a rehearsed change was not made.
+- The layouts carry release 1.0's RTL, derived by taking the 1.1 patch back
+  from `rtl/` and checked by sum, rather than a frozen copy in the tree.
 
 ## Building
 
@@ -196,22 +252,28 @@ it needs.
 | `make eco-equivalence` | the 1.1 netlist patch of both outlines, proved equal to the 1.1 RTL |
 | `make eco-equivalence-final` | both ECO'd layouts' netlists, proved equal to the 1.1 RTL |
 | `make eco-gds` | the ECO on both routed 1.0 layouts, to GDS and the marked picture |
+| `make spares`, `make spares-gds` | the spare pool in both routed 1.1 layouts, to GDS and the marked picture |
+| `make spares-reach` | each outline's reach, by spare function, against 30 um |
+| `make spares-equivalence-final` | both 1.2 layouts' netlists, proved equal to the RTL |
+| `make metal-eco METAL_EDITS=FILE` | a metal-only change of a 1.2 layout (the rehearsal by default) |
+| `make rehearsal`, `make rehearsal-fails` | sign-off's base_layers check on the rehearsal, and on copies with a cell moved or added |
 | `make checks` | the project's own checks, each with the damaged input that must fail it |
 | `make handoff` | the hand-off views of both outlines, each read back |
-| `make signoff` | every level from a clean checkout to GDS and the hand-off views, the ECO included, then `signoff run` for both ECO'd outlines, the revised placement check and the own checks |
-| `make release` | `signoff run --release` for both ECO'd outlines, after `make signoff` |
+| `make signoff` | every level from a clean checkout to GDS and the hand-off views, the 1.1 ECO and the spare pool included, then `signoff run` for both 1.2 outlines, the revised placement check and the own checks |
+| `make release` | `signoff run --release` for both 1.2 outlines, after `make signoff` |
 | `.ci/run` | what CI runs on every landing |
 
 Every stage saves its database under `build/` and is redone only when the
 content of its inputs changes. The revised outline is laid out from the
 base's final netlist, so make builds the base first. The 1.0 layouts stand
-in `build/flow/`, the ECO'd ones in `build/eco/`. `make layout-sums
+in `build/flow/`, the ECO'd ones in `build/eco/`, and the 1.2 layouts with
+the spare pool in `build/spares/`. `make layout-sums
 REFERENCE_BUILD=DIR` compares the 1.0 netlist and both releases' layouts
 with those of another build, by sum (`runs/layout_sums_1_1.txt`). `make
-handoff` writes the hand-off views of each ECO'd outline to
+handoff` writes the hand-off views of each 1.2 outline to
 `build/handoff/VARIANT/` (routed database and DEF, GDS, abstract LEF, SS, TT
 and FF Liberty, netlist, SPEF, an SDC for each mode, the chain table, pin
-orders, sign-off configuration and the sums of `rtl/` and `design.json`,
+orders, sign-off configuration, the spare list and the sums of `rtl/` and `design.json`,
 listed in `views.sha256`). The constraints are in `constraints/`, the pin
 orders in `flow/pins/` and the sign-off configurations in `signoff/`.
 
@@ -220,12 +282,12 @@ orders in `flow/pins/` and the sign-off configurations in `signoff/`.
 | folder | contents |
 |---|---|
 | `doc/` | the specification, interface and register map, floorplan and clocking, integration notes, design review |
-| `rtl/` | the SystemVerilog RTL of release 1.1, one module per file |
+| `rtl/` | the SystemVerilog RTL, release 1.1's, which release 1.2 keeps; one module per file |
 | `model/` | the reference model and the register-file simulation models |
 | `tb/`, `tests/` | the testbench, the size test, the decoder unit bench, scan shift and four-state runs, test cases |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | the layout stages, pin orders, outlines and make rules |
-| `eco/` | the 1.1 ECO (its RTL patch, the netlist patch, the ECO's layout stage and its make rules), and the sums and rules that give release 1.0's RTL |
+| `eco/` | the 1.1 ECO (its RTL patch, the netlist patch, the ECO's layout stage and its make rules), the 1.2 spare pool and the metal-only stage, and the sums and rules that give release 1.0's RTL |
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration, the locked limits and the per-outline feed points |
 | `runs/` | the table of runs and a record of each run that decided something |
