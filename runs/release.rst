@@ -5,6 +5,61 @@ Each release was built from a fresh clone of its commit with an empty build
 folder, a new link to a folder under /var/cache, and every router session
 ran at 8 threads, as ``tools/tools.mk`` pins it.
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 0a06429. On a fresh clone of it with an empty build
+folder, ``make signoff`` ran end to end in 79 minutes: the 1.0 RTL derived
+from ``rtl/`` and checked by sum, synthesis of the 1.0 and 1.1 RTL, both
+1.0 outlines from floorplan to their ECO stage, the 1.1 netlist patch with
+its proofs and the ECO on both routed 1.0 layouts, the spare pool in both
+routed 1.1 layouts to GDS, the hand-off views of both 1.2 outlines with
+their read-backs, a whole ``signoff run`` of each 1.2 outline, the revised
+outline's placement check against its 1.1 layout, and the project's own
+checks, the rehearsal included. ``make release`` then ran ``signoff run
+--release`` for each 1.2 outline, in 32 minutes. CI's dry run below ran on the
+machine at the same time as the first 42 minutes of ``make signoff``.
+
+Verdicts
+~~~~~~~~
+
+``make signoff``::
+
+    SIGNOFF PASS liskeard_vd-spares_1_2-base: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS liskeard_vd-spares_1_2-revised: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PARTIAL liskeard_vd-spares_1_2_placement-revised (not signed off): 6 passed; not run: ...
+
+``make release``::
+
+    SIGNOFF PASS liskeard_vd-spares_1_2-base: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS liskeard_vd-spares_1_2-revised: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both whole runs include the record check, which held the main figures to
+``runs/signoff.csv`` as recorded from the working build
+(``runs/spares_1_2.rst``): setup +17.8 ps and hold +12.3 ps on base, setup
++32.8 ps and hold +11.9 ps on revised. The 1.2 DEFs of both outlines and the
+rehearsal's DEF were byte for byte those of the working build, and the 1.0
+netlist and the 1.0 and 1.1 DEFs of both outlines those of the build of
+commit 6369347 (``runs/layout_sums_1_1.txt``).
+
+From the log of ``make signoff``::
+
+    spares: 576 spare cells placed, 628 fill cells taken out under them                  base
+    compare_wires: 65506 nets of the start, 0 changed, 0 removed, 32 added               base
+    spares: 576 spare cells placed, 666 fill cells taken out under them                  revised
+    compare_wires: 61974 nets of the start, 0 changed, 0 removed, 32 added               revised
+    metal_eco: 4 nets routed again, 2 of them new: _000062_ rehearsal_between rehearsal_load spare_b2_tie
+    PASS  frozen       1 of 1 items passed, 121 s                                        rehearsal, base_layers
+
+CI
+~~
+
+``.ci/run`` ran on a fresh clone of commit 0a06429 with an empty HOME. It
+gave 19 passed, 0 failed, in 42 minutes (44 for release 1.1), of which the
+1.0 flow took 10.3, the 1.1 patch and its proofs 4.3, the ECO 1.4, the spare
+pool and its reach 1.8, and the early constraint checks of both 1.2 layouts
+7.4.
+
 Release 1.1
 -----------
 

@@ -18,7 +18,9 @@ registers' read side effects by an ECO on the routed release 1.0 layouts.
 The figures below are those of release 1.2. They come from the whole
 sign-off runs recorded in `runs/signoff.csv` (names
 liskeard_vd-spares_1_2-base and liskeard_vd-spares_1_2-revised), on layouts
-built by make from the tree of commit 4dfceb8 (`runs/spares_1_2.rst`).
+built by make from the tree of commit 4dfceb8 (`runs/spares_1_2.rst`), and
+the release run of commit 0a06429 from a clean checkout repeated each of
+them (`runs/release.rst`).
 Setup is at the slow corner (SS, 5% OCV, 10% on the typical-only register
 files), hold at the fast one.
 
@@ -111,6 +113,15 @@ each outline's 1.1 layout and 0 cells moved, resized or removed, the
 revised logic and pin order held to the 1.2 base, and every own check
 passing. Against 1.1, setup and hold moved by at most 0.12 ps and the drop
 not at all (`runs/spares_1_2.rst`).
+
+Release 1.2 is commit 0a06429. From a fresh clone of it with an empty build
+folder, `make signoff` rebuilt the 1.0 layouts, the 1.1 ECO and the spare
+pool, wrote the hand-off views and gave SIGNOFF PASS for both 1.2 outlines
+(30 checks each, the record included), with the revised placement check and
+every own check passing, in 79 minutes; `make release` then passed for both
+outlines in 32 minutes. The 1.2 DEFs were those of the working build byte
+for byte. `.ci/run` on the same commit gave 19 passed, 0 failed, in 42
+minutes (`runs/release.rst`).
 
 ## Release 1.1
 
