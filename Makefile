@@ -146,7 +146,7 @@ spread-bound:
 
 checks: check-slvt-fails release-1-0-rtl-fails spares-checks flow-checks-fail spares-gate flow-gate-fails \
   spares-gate-fails spares-scan-sim spares-xprop handoff-fails mutant-proofs spread-bound eco-patch-fails eco-unit \
-  eco-checks-fail spares-equivalence-final rehearsal rehearsal-equivalence rehearsal-fails
+  eco-checks-fail spares-equivalence-final rehearsal rehearsal-equivalence rehearsal-fails spares-checks-fail
 
 # every level from a clean checkout: the frozen 1.0 layouts, the 1.1 ECO on them, the spare pool to GDS, the
 # hand-off views, then sign-off of both 1.2 outlines, the revised outline's placement against its 1.1 layout,

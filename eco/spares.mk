@@ -185,3 +185,22 @@ rehearsal-equivalence: $(METAL_DIR)/base/final_equivalence/passed
 spares-xprop: $(ECO_SYNTH_DIR)/$(TOP).v $(foreach variant,$(ECO_VARIANTS),$(SPARE_DIR)/$(variant)/final.v)
 	SIM_RUN='$(SIM_GATE_RUN)' XPROP_NETLIST=$(ECO_SYNTH_DIR)/$(TOP).v \
 	  XPROP_LAYOUT="$(foreach variant,$(ECO_VARIANTS),$(SPARE_DIR)/$(variant)/final.v)" tests/xprop/run
+
+# the pool's own checks must fail on bad input: a reach target below the measured reach, a DEF whose
+# routed nets changed (the rehearsal without its list of touched nets), and an edit that moves a logic
+# pin to another net without cutting it
+SPARE_DAMAGED = $(SPARE_DIR)/damaged
+.PHONY: spares-checks-fail
+spares-checks-fail: $(SPARE_DIR)/base/reach.txt $(METAL_DIR)/base/final.def
+	mkdir -p $(SPARE_DAMAGED)
+	! python3 eco/1_2/reach.py $(SPARE_DIR)/base/final.def $(SPARE_DIR)/base/spares.txt 20 $(SPARE_LEFS) \
+	  > $(SPARE_DAMAGED)/reach.log 2>&1
+	grep "^FAIL " $(SPARE_DAMAGED)/reach.log | head -3
+	! python3 eco/1_2/compare_wires.py $(SPARE_DIR)/base/final.def $(METAL_DIR)/base/final.def spare_ \
+	  > $(SPARE_DAMAGED)/wires.log 2>&1
+	grep -x "changed _000062_" $(SPARE_DAMAGED)/wires.log
+	! VARIANT=base FLOW_BUILD=$(SPARE_DAMAGED)/metal_eco FLOW_NETLIST=$(SPARE_DIR)/base/final.v FLOW_SDC=$(FLOW_SDC) \
+	  FLOW_KEEP_LOGIC=$(PNR_KEEP_LOGIC) METAL_START=$(SPARE_DIR)/base/9_eco.odb METAL_EDITS=tests/cases/metal_eco_wrong.txt \
+	  $(PNR_RUN) eco/metal_eco.tcl > $(SPARE_DAMAGED)/metal_eco.log 2>&1
+	grep "_057606_/A is still on _000062_; release or cut it first" $(SPARE_DAMAGED)/metal_eco.log
+	echo "spares-checks-fail: reach, the wire comparison and the metal-only stage failed on their bad inputs"

@@ -47,8 +47,9 @@ layout, with the register files in black.
 
 .. image:: spares_1_2_base.png
 
-The first placement took the fill nearest each cluster's place, and make's
-comparison of the two DEFs then found 59 routed 1.1 nets changed: the
+The first placement took the fill nearest each cluster's place, and the
+comparison of the two DEFs (``eco/1_2/compare_wires.py``, run by hand on that
+trial) found 59 routed 1.1 nets changed: the
 router had moved their M2 and M3 segments, each within 1.5 um of a spare,
 to reach the new cells' pins. The stage now reads the routed 1.1 DEF first
 (``eco/1_2/routed_rows.py``) and gives a spare only fill that no M2 wire
@@ -166,6 +167,12 @@ tie::
 
     flow_gate: unloaded FAIL 1 of 62347 cells drive nothing: damage_unloaded_buffer (BUFx2_ASAP7_75t_R)
     flow_gate: spares FAIL 1 inputs of unused spares are not tied by the pool: spare_b0_flop_0/D
+
+``make spares-checks-fail`` shows the pool's own checks failing on bad
+input: the reach against a target of 20 um, the wire comparison of the
+rehearsal's DEF without its list of touched nets (``changed _000062_``), and
+the metal-only stage on an edit that puts a logic pin on a net without a
+cut.
 
 The floorplan bound on the routed layout's utilization (within 1 point of
 the outline's 60% and 66%) still holds at 60.9% and 65.8%.
