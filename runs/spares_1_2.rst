@@ -109,9 +109,10 @@ layout, with ``spare_*`` under except::
             note: clock_tree: frozen.except allows 64 changes
 
 The 64 excepted changes are the spare flops, which are new registers and
-new clock pins (tied, so no clock reaches them). Sign-off counts 544 added
-cells, the pool without its 32 tie-low cells, and 32 rerouted nets, the
-tie nets. The revised run held the revised logic and pin order to the base's
+new clock pins (tied, so no clock reaches them). Sign-off's cells_added
+figure is 544, 32 fewer than the pool's 576, although its dump of the
+layout lists all 576; which 32 the figure leaves out was not looked into.
+Its 32 rerouted nets are the tie nets. The revised run held the revised logic and pin order to the base's
 1.2 layout with no change, and its placement against its own 1.1 layout was
 judged by ``signoff/spares_1_2_revised_placement.toml``, run with ``--only
 lock,design,bench,placement,frozen,goals``.
