@@ -94,8 +94,10 @@ a write of any value to MARGIN clears it.
 ======== ============== ====== ======= ======= =====================================================
 address  name           access domain  reset   fields
 ======== ============== ====== ======= ======= =====================================================
-0x000    ID             RO     AXI     const   [3:0] DECODERS, [15:8] BLOCK_STEPS
-0x004    CONTROL        RW     AXI     0       [0] ENABLE
+0x000    ID             RO     AXI     const   [3:0] DECODERS, [15:8] BLOCK_STEPS,
+                                               [23:16] REVISION
+0x004    CONTROL        RW     AXI     0       [0] ENABLE, [1] MARGIN_CLEAR (write 1: clear
+                                               MARGIN of every decoder; reads 0)
 0x008    CLOCK_GATE     RW     AXI     0       [d] gate decoder d's clock while it is idle
 0x00C    PARITY_STATUS  RW1C   core    0       [d] a parity error was read from decoder d
 0x010    PARITY_INJECT  RW     core    0       [d] write 1: invert bit 44 of decoder d's next
@@ -125,13 +127,28 @@ Register rules
   reads as the difference of the two values modulo 2\ :sup:`32`.
 - MARGIN of decoder d holds the largest step spread (see
   :doc:`specification`) over the steps that decoder d has taken since the last
-  clear, which is a write to MARGIN or the core reset. Once the input has
+  clear, which is a write to MARGIN, a write to CONTROL with MARGIN_CLEAR
+  set, or the core reset. Once the input has
   stopped, these are all accepted steps of every window that the decoder has
   started, except that window 0 of a stream is started only once step 24 of
   the stream has arrived. MARGIN never exceeds 48 (the specification derives
   the bound), and after a clear it reads 0 until the decoder's next step.
-- Writes to PARITY_STATUS, PARITY_INJECT and MARGIN reach the core as a
-  command of exactly one core cycle, however long the AXI transfer lasts.
+- Writes to PARITY_STATUS, PARITY_INJECT and MARGIN, and a write to CONTROL
+  with MARGIN_CLEAR set, reach the core as a command of exactly one core
+  cycle, however long the AXI transfer lasts.
+- MARGIN_CLEAR: a write to CONTROL with bit 1 set clears MARGIN of every
+  decoder in one and the same core cycle, the command's. Bit 0 of the same
+  write is ENABLE, with its rules unchanged. A write with bit 1 clear clears
+  nothing, and bit 1 reads 0. While the core reset is active the write is
+  answered OKAY, as CONTROL is an AXI-domain register, and the clear adds
+  nothing to the reset, which holds MARGIN at 0.
+- REVISION (ID[23:16]) holds the layout's release as two hexadecimal digits,
+  major and minor: 0x13 in release 1.3, and 0 in releases 1.0 to 1.2. A later
+  release that changes the layout by metal alone sets it to its own number
+  by the same kind of edit as release 1.3: a bit that turns to 1 gets the ID
+  read select ORed into the input of its read-data register by a spare
+  cell, and a bit that turns to 0 has that spare's input returned to its
+  pool tie. A release that is synthesized again sets it in the RTL.
 - A write that clears ENABLE stops the merge before the flush, so every
   reverse-memory word that was read, and counted, reaches the PCS.
 
@@ -149,6 +166,11 @@ a count                                    the count, which of the two is free, 
                                            the count is kept
 write to MARGIN and a step in the same     the step wins: MARGIN reads that step's
 core cycle                                 spread
+MARGIN_CLEAR and a step of decoder d in    the step wins for decoder d: its MARGIN
+the same core cycle                        reads that step's spread, and every other
+                                           decoder's is cleared
+MARGIN_CLEAR and a change of ENABLE in     both take effect: ENABLE by its rules and
+one write                                  the clear in the command's core cycle
 read of MARGIN in the core cycle of a      the read returns the value before or after
 step                                       the step, which of the two is free, and
                                            the step is kept
@@ -180,6 +202,28 @@ MARGIN         RC: cleared by a read and by a     RW: a read changes nothing, an
 In release 1.0 a clear of SYMBOL_COUNT in the core cycle of a count left the
 counter at 4, and a read in that cycle returned the count in this read or the
 next. A step in the cycle of a MARGIN clear wins in both releases.
+
+Changes from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds a clear of every decoder's MARGIN in one core cycle, so
+that all eight measure their path-metric spread over the same interval, and
+the layout's revision in ID. It is a change of metal alone, built from the
+spare cells of release 1.2. The ports, pins, outline, the other registers
+and fields, the responses, and the reset, flush and throughput rules are as
+in release 1.2.
+
+============== ================================== ==================================
+field          release 1.2                        release 1.3
+============== ================================== ==================================
+CONTROL[1]     reads 0 and ignores writes         MARGIN_CLEAR: a write of 1 clears
+                                                  MARGIN of every decoder in one
+                                                  core cycle; reads 0
+ID[23:16]      reads 0                            REVISION: reads 0x13
+============== ================================== ==================================
+
+A write to CONTROL in release 1.2 ignores bit 1, so software written for
+release 1.2 that writes CONTROL with bit 1 clear sees no change.
 
 Pin order
 ---------
