@@ -31,8 +31,8 @@ $(STAMPS)/%.sum: FORCE
 	@{ sha256sum $(sort $($*_INPUTS)); echo '$($*_SETTINGS)'; } | sha256sum > $@.next
 	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
 
-# release 1.0's RTL, which synthesis and the flow read, derived from rtl/
-include eco/release_1_0.mk
+# the RTL of releases 1.1 and 1.0, derived from rtl/
+include eco/releases.mk
 
 .PHONY: spread-bound scan-sim all lint bench function sizes synth synth-sizes equivalence early checks check-slvt check-slvt-layout check-slvt-fails signoff release ci clean-synth
 all: synth
@@ -144,7 +144,7 @@ spread-bound:
 	python3 tests/cases/spread_bound.py | tail -1
 	! python3 tests/cases/spread_bound.py --unhalved > build/spread_unhalved.log 2>&1
 
-checks: check-slvt-fails release-1-0-rtl-fails spares-checks flow-checks-fail spares-gate flow-gate-fails \
+checks: check-slvt-fails release-1-0-rtl-fails release-1-1-rtl-fails spares-checks flow-checks-fail spares-gate flow-gate-fails \
   spares-gate-fails spares-scan-sim spares-xprop handoff-fails mutant-proofs spread-bound eco-patch-fails eco-unit \
   eco-checks-fail spares-equivalence-final rehearsal rehearsal-equivalence rehearsal-fails spares-checks-fail
 

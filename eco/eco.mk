@@ -1,15 +1,16 @@
-# Release 1.1 is an ECO on the routed 1.0 databases. rtl/ holds the 1.1 RTL, and the flow lays out the 1.0
-# RTL that eco/release_1_0.mk derives from it, so that make rebuilds the 1.0 databases.
+# Release 1.1 is an ECO on the routed 1.0 databases, from the 1.1 and 1.0 RTL that eco/releases.mk derives
+# from rtl/, so that make rebuilds the 1.0 and 1.1 databases.
 ECO_DIR = build/eco
 
 # synthesis of the 1.1 RTL: the reference of the netlist patch, and files.synth at sign-off
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
-eco_synth_INPUTS = $(RTL) $(SDC) tools/synth.tcl
+eco_synth_INPUTS = $(RTL_1_1) $(SDC) tools/synth.tcl
 eco_synth_SETTINGS = $(synth_SETTINGS)
+$(STAMPS)/eco_synth.sum: $(RELEASE_1_1_DIR)/checked
 
 $(ECO_SYNTH_DIR)/$(TOP).v: $(STAMPS)/eco_synth.sum
 	mkdir -p $(ECO_SYNTH_DIR)
-	$(call SYNTH_RUN,$(ECO_SYNTH_DIR),$(DECODERS),$(RTL)) || (tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1)
+	$(call SYNTH_RUN,$(ECO_SYNTH_DIR),$(DECODERS),$(RTL_1_1)) || (tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1)
 	grep -h "FLOW-040" $(ECO_SYNTH_DIR)/synth.log
 	tclsh scripts/slvt_share.tcl $@ | tee $(ECO_SYNTH_DIR)/slvt_share.txt
 
@@ -114,20 +115,21 @@ eco-scan-sim: $(foreach variant,$(ECO_VARIANTS),$(ECO_DIR)/$(variant)/final.v $(
 	    SCAN_REPORT=$(ECO_DIR)/$$variant/scan_report.txt tests/scan/run || exit 1; \
 	done
 
-# equivalence of a layout's last netlist with the RTL of rtl/, scan held off: VARIANT, layout folder, stamp key
+# equivalence of a layout's last netlist with an RTL, scan held off: VARIANT, layout folder, stamp key, RTL,
+# synthesis folder of that RTL
 define final_equivalence
-$(3)_final_equivalence_$(1)_INPUTS = $(2)/$(1)/9_eco.odb $(RTL) $(ECO_SYNTH_DIR)/$(TOP).v $(EQUIV_SCRIPT)
+$(3)_final_equivalence_$(1)_INPUTS = $(2)/$(1)/9_eco.odb $(4) $(5)/$(TOP).v $(EQUIV_SCRIPT)
 $(3)_final_equivalence_$(1)_SETTINGS = DECODERS=$(DECODERS) $(EQUIV_VERSION) $(PNR_VERSION)
-$(STAMPS)/$(3)_final_equivalence_$(1).sum: $(2)/$(1)/9_eco.odb $(ECO_SYNTH_DIR)/$(TOP).v
+$(STAMPS)/$(3)_final_equivalence_$(1).sum: $(2)/$(1)/9_eco.odb $(5)/$(TOP).v
 
 $(2)/$(1)/final_equivalence/passed: $(STAMPS)/$(3)_final_equivalence_$(1).sum
 	mkdir -p $$(@D)
 	printf 'read_db %s\nwrite_verilog %s\n' $(2)/$(1)/9_eco.odb $$(@D)/netlist.v > $$(@D)/write_netlist.tcl
 	$$(PNR_RUN) $$(@D)/write_netlist.tcl > $$(@D)/write_netlist.log 2>&1
-	$$(EQUIV_RUN) $$(@D) $$(@D)/netlist.v $(ECO_SYNTH_DIR)/stages $(DECODERS) scan -- $(RTL)
+	$$(EQUIV_RUN) $$(@D) $$(@D)/netlist.v $(5)/stages $(DECODERS) scan -- $(4)
 	touch $$@
 endef
-$(foreach variant,$(ECO_VARIANTS),$(eval $(call final_equivalence,$(variant),$(ECO_DIR),eco)))
+$(foreach variant,$(ECO_VARIANTS),$(eval $(call final_equivalence,$(variant),$(ECO_DIR),eco,$(RTL_1_1),$(ECO_SYNTH_DIR))))
 
 eco-equivalence-final: $(foreach variant,$(ECO_VARIANTS),$(ECO_DIR)/$(variant)/final_equivalence/passed)
 

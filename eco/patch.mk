@@ -17,7 +17,7 @@ eco_patch_$(1)_INPUTS = build/flow/$(1)/final.v $(ECO_SYNTH_DIR)/$(TOP).v $(ECO_
 eco_patch_$(1)_SETTINGS = VARIANT=$(1)
 $(STAMPS)/eco_patch_$(1).sum: build/flow/$(1)/final.v $(ECO_SYNTH_DIR)/$(TOP).v $(ECO_CHAIN_TABLE)
 
-eco_equivalence_$(1)_INPUTS = $(ECO_DIR)/$(1)/patched.v $(ECO_SYNTH_DIR)/$(TOP).v $(RTL) $(EQUIV_SCRIPT)
+eco_equivalence_$(1)_INPUTS = $(ECO_DIR)/$(1)/patched.v $(ECO_SYNTH_DIR)/$(TOP).v $(RTL_1_1) $(EQUIV_SCRIPT)
 eco_equivalence_$(1)_SETTINGS = DECODERS=$(DECODERS) ECO_EQUIV_WALL_S=$(ECO_EQUIV_WALL_S) $(EQUIV_VERSION)
 $(STAMPS)/eco_equivalence_$(1).sum: $(ECO_DIR)/$(1)/patched.v $(ECO_SYNTH_DIR)/$(TOP).v
 endef
@@ -39,7 +39,7 @@ $(ECO_DIR)/%/patch.tsv $(ECO_DIR)/%/patch.txt $(ECO_DIR)/%/scan_chains.txt $(ECO
 define eco_equivalence_run
 	mkdir -p $(1)
 	start=$$(date +%s); status=0; \
-	$(ECO_EQUIV_RUN) $(1) $(2) $(ECO_SYNTH_DIR)/stages $(DECODERS) $(3) -- $(RTL) > $(1)/verdict.txt || status=$$?; \
+	$(ECO_EQUIV_RUN) $(1) $(2) $(ECO_SYNTH_DIR)/stages $(DECODERS) $(3) -- $(RTL_1_1) > $(1)/verdict.txt || status=$$?; \
 	echo "exit $$status after $$(( $$(date +%s) - start )) s" >> $(1)/verdict.txt; \
 	cat $(1)/verdict.txt; test $$status -eq $(4)
 endef
@@ -51,7 +51,7 @@ $(ECO_DIR)/%/equivalence/passed: $(STAMPS)/eco_equivalence_%.sum
 	touch $@
 
 # the reference netlist against the same RTL
-eco_synth_equivalence_INPUTS = $(ECO_SYNTH_DIR)/$(TOP).v $(RTL) $(EQUIV_SCRIPT)
+eco_synth_equivalence_INPUTS = $(ECO_SYNTH_DIR)/$(TOP).v $(RTL_1_1) $(EQUIV_SCRIPT)
 eco_synth_equivalence_SETTINGS = DECODERS=$(DECODERS) ECO_EQUIV_WALL_S=$(ECO_EQUIV_WALL_S) $(EQUIV_VERSION)
 $(STAMPS)/eco_synth_equivalence.sum: $(ECO_SYNTH_DIR)/$(TOP).v
 

@@ -173,9 +173,9 @@ rehearsal-fails: $(METAL_DIR)/cell_moved/final.def $(METAL_DIR)/cell_added/final
 	  grep -E "^FAIL +frozen" $$log || exit 1; \
 	done
 
-# equivalence of each 1.2 layout's netlist, and of the rehearsal's, with the RTL of rtl/
-$(foreach variant,$(ECO_VARIANTS),$(eval $(call final_equivalence,$(variant),$(SPARE_DIR),spares)))
-$(eval $(call final_equivalence,base,$(METAL_DIR),metal))
+# equivalence of each 1.2 layout's netlist, and of the rehearsal's, with the 1.1 RTL, which release 1.2 kept
+$(foreach variant,$(ECO_VARIANTS),$(eval $(call final_equivalence,$(variant),$(SPARE_DIR),spares,$(RTL_1_1),$(ECO_SYNTH_DIR))))
+$(eval $(call final_equivalence,base,$(METAL_DIR),metal,$(RTL_1_1),$(ECO_SYNTH_DIR)))
 
 .PHONY: spares-equivalence-final rehearsal-equivalence
 spares-equivalence-final: $(foreach variant,$(ECO_VARIANTS),$(SPARE_DIR)/$(variant)/final_equivalence/passed)
