@@ -5,6 +5,9 @@ package vd_model_pkg;
   localparam int SPREAD_BOUND = 64;
   localparam int START_STEPS = 9;
 
+  // ID[23:16], the layout's release as major and minor digits
+  localparam logic [7:0] REVISION = 8'h13;
+
   typedef logic [10:0] symbol_t;
   typedef logic [31:0] step_samples_t;
 
@@ -241,6 +244,7 @@ package vd_model_pkg;
   class vd_model;
     int decoders;
     int block;
+    bit enable;
     int steps;
     int stream;
     step_samples_t samples[$];
@@ -261,6 +265,7 @@ package vd_model_pkg;
       margin_low = new[decoders];
       decoded_count = new[decoders];
       clear_registers();
+      enable = 0;
       stream = 0;
       start_stream();
       errors = 0;
@@ -282,6 +287,34 @@ package vd_model_pkg;
           window_margin[n] = 0;
         end
       end
+    endfunction
+
+    // MARGIN_CLEAR: every decoder at once, as a MARGIN write does for one
+    function void clear_every_margin();
+      for (int d = 0; d < decoders; d++) begin
+        clear_margin(d);
+      end
+    endfunction
+
+    // AXI-domain registers
+    function logic [31:0] id_value();
+      return {8'd0, REVISION, 8'(block), 4'd0, 4'(decoders)};
+    endfunction
+
+    function void write_control(input logic [31:0] data);
+      enable = data[0];
+      if (data[1]) begin
+        clear_every_margin();
+      end
+    endfunction
+
+    // MARGIN_CLEAR reads 0
+    function logic [31:0] control_value();
+      return {31'd0, enable};
+    endfunction
+
+    function void axi_reset();
+      enable = 0;
     endfunction
 
     // SYMBOL_COUNT once every decoded block has been sent

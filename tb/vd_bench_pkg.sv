@@ -135,7 +135,6 @@ package vd_bench_pkg;
     // the upper bound adding the words that a reset may drop after they were counted. A MARGIN clear
     // in traffic leaves open which steps it removed, so margin_ceiling keeps the largest spread since
     // the last clear made while the decoders were quiet.
-    bit control_expected;
     logic [31:0] gate_expected;
     longint count_low[8];
     longint count_high[8];
@@ -721,7 +720,12 @@ package vd_bench_pkg;
         return;
       end
       if (word == ADDRESS_CONTROL) begin
-        control_expected = data[0];
+        if (data[1]) begin
+          for (int d = 0; d < decoders; d++) begin
+            note_margin_clear(d);
+          end
+        end
+        model.write_control(data);
       end else if (word == ADDRESS_CLOCK_GATE) begin
         gate_expected = data & decoder_mask();
       end else if (word == ADDRESS_PARITY_STATUS) begin
@@ -732,10 +736,15 @@ package vd_bench_pkg;
       end else if (word[11:8] == 4'h1 && word[3:2] == 2'd1) begin
         int d;
         d = int'(word[7:4]);
-        margin_ceiling[d] = decoders_quiet() ? 0 : max_int(margin_ceiling[d], model.margin_high[d]);
-        margin_last[d] = 0;
+        note_margin_clear(d);
         model.clear_margin(d);
       end
+    endfunction
+
+    // bounds for a MARGIN clear, taken before the model clears
+    function void note_margin_clear(input int d);
+      margin_ceiling[d] = decoders_quiet() ? 0 : max_int(margin_ceiling[d], model.margin_high[d]);
+      margin_last[d] = 0;
     endfunction
 
     // no decoder takes a step until more input is accepted
@@ -789,12 +798,12 @@ package vd_bench_pkg;
       logic [11:0] word;
       word = {address[11:2], 2'b00};
       if (word == ADDRESS_ID) begin
-        if (data !== {16'd0, 8'(block), 4'd0, 4'(decoders)}) begin
-          fail($sformatf("ID reads %h", data));
+        if (data !== model.id_value()) begin
+          fail($sformatf("ID reads %h, expected %h", data, model.id_value()));
         end
       end else if (word == ADDRESS_CONTROL) begin
-        if (data !== {31'd0, control_expected}) begin
-          fail($sformatf("CONTROL reads %h, expected %0d", data, control_expected));
+        if (data !== model.control_value()) begin
+          fail($sformatf("CONTROL reads %h, expected %h", data, model.control_value()));
         end
       end else if (word == ADDRESS_CLOCK_GATE) begin
         if (data !== gate_expected) begin
@@ -958,7 +967,7 @@ package vd_bench_pkg;
       enable_edge.delete();
       enable_value.delete();
       enable_core = 0;
-      control_expected = 0;
+      model.axi_reset();
       gate_expected = 0;
       feed_hold_until = bus.edges + AXI_RESET_FLUSH;
       bus.s_axi_awvalid = 0;
@@ -1017,7 +1026,6 @@ package vd_bench_pkg;
       registers_quiet = 0;
       measuring = 0;
       tracing = 0;
-      control_expected = 0;
       gate_expected = 0;
       failures = 0;
       watchdog_edges = 400000;
@@ -1042,11 +1050,12 @@ package vd_bench_pkg;
       read_register(ADDRESS_ID, id, response);
       decoders = int'(id[3:0]);
       block = int'(id[15:8]);
-      if (response !== OKAY || decoders < 3 || decoders > 8 || block != block_steps(decoders) || id[31:16] != 0 || id[7:4] != 0) begin
-        fail($sformatf("ID reads %h", id));
+      if (response !== OKAY || decoders < 3 || decoders > 8 || block != block_steps(decoders) || id[31:24] != 0 ||
+          id[23:16] != REVISION || id[7:4] != 0) begin
+        fail($sformatf("ID reads %h, expected REVISION %h", id, REVISION));
       end
       model = new(decoders);
-      $display("BENCH %s: DECODERS %0d, BLOCK_STEPS %0d", test_name, decoders, block);
+      $display("BENCH %s: DECODERS %0d, BLOCK_STEPS %0d, REVISION %h", test_name, decoders, block, id[23:16]);
     endtask
 
     function void pass_bench();

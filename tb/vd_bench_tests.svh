@@ -146,6 +146,111 @@
         end
       end
       check_all_registers();
+      margin_clear_passes();
+    endtask
+
+    // every MARGIN read with the input stopped, each expected non-zero or zero
+    task check_margins(input bit zero, input string when);
+      for (int d = 0; d < decoders; d++) begin
+        logic [31:0] data;
+        logic [1:0] response;
+        read_register(margin_address(d), data, response);
+        check_value(margin_address(d), data, 1);
+        note_read(margin_address(d), data);
+        if (zero && data !== 32'd0) begin
+          fail($sformatf("MARGIN %0d reads %0d %s, expected 0", d, data, when));
+        end
+        if (!zero && data == 32'd0) begin
+          fail($sformatf("MARGIN %0d reads 0 %s", d, when));
+        end
+      end
+    endtask
+
+    task expect_margins_kept(input string when);
+      for (int d = 0; d < decoders; d++) begin
+        expect_register(margin_address(d), 32'(margin_last[d]));
+      end
+      if (verbose) begin
+        $display("BENCH margins kept %s: %p", when, margin_last);
+      end
+    endtask
+
+    task expect_same_stream(input int stream, input string when);
+      if (stream_count != stream || !stream_live) begin
+        fail($sformatf("stream %0d, live %0d, after %s; stream %0d was live before", stream_count, stream_live, when,
+                       stream));
+      end
+    endtask
+
+    // CONTROL[1] MARGIN_CLEAR clears every MARGIN at once and leaves ENABLE to bit 0
+    task margin_clear_passes();
+      int stream;
+
+      // CONTROL with bit 1 clear, and other registers with bit 1 set, keep every MARGIN
+      feed(FEED_ALWAYS, 100, rotation_cycles() + block / 2);
+      wait_quiet();
+      check_margins(0, "after a stream");
+      stream = stream_count;
+      write_register(ADDRESS_CONTROL, 32'h0000_0001);
+      check_register(ADDRESS_CONTROL, 1);
+      expect_margins_kept("after a CONTROL write of 1");
+      expect_same_stream(stream, "a CONTROL write of 1");
+      write_register(ADDRESS_ID, 32'hFFFF_FFFF);
+      write_register(ADDRESS_CLOCK_GATE, 32'h0000_0002);
+      write_register(ADDRESS_CLOCK_GATE, 32'h0000_0000);
+      write_register(ADDRESS_PARITY_STATUS, 32'hFFFF_FFFF);
+      write_register(count_address(0), 32'hFFFF_FFFF);
+      write_register(12'h014, 32'hFFFF_FFFF);
+      expect_margins_kept("after writes of bit 1 to other registers");
+
+      // ENABLE kept set, with the response held back
+      ready_delay = 3;
+      write_register(ADDRESS_CONTROL, 32'h0000_0003);
+      ready_delay = 0;
+      check_register(ADDRESS_CONTROL, 1);
+      check_margins(1, "after MARGIN_CLEAR with ENABLE set");
+      feed(FEED_ALWAYS, 100, rotation_cycles() + block / 2);
+      wait_quiet();
+      expect_same_stream(stream, "MARGIN_CLEAR with ENABLE set");
+      check_margins(0, "after more input");
+
+      // ENABLE cleared: the stream stops, and input without ENABLE takes no step
+      write_register(ADDRESS_CONTROL, 32'h0000_0002);
+      cycles(4);
+      check_register(ADDRESS_CONTROL, 1);
+      if (stream_live) begin
+        fail("stream still live after a CONTROL write of 2");
+      end
+      check_margins(1, "after MARGIN_CLEAR with ENABLE cleared");
+      feed(FEED_ALWAYS, 100, rotation_cycles() / 2);
+      wait_quiet();
+      check_margins(1, "after input without ENABLE");
+
+      // ENABLE set in the same write starts a stream
+      next_noise = NOISE_LARGE;
+      write_register(ADDRESS_CONTROL, 32'h0000_0003);
+      feed(FEED_ALWAYS, 100, rotation_cycles() + block / 2);
+      wait_quiet();
+      expect_same_stream(stream + 1, "MARGIN_CLEAR with ENABLE set from clear");
+      check_margins(0, "after the new stream");
+      write_register(ADDRESS_CONTROL, 32'h0000_0001);
+      expect_margins_kept("after a second CONTROL write of 1");
+
+      // in traffic the clear meets steps, so only the bounds hold until the input stops
+      feed_mode = FEED_ALWAYS;
+      cycles(rotation_cycles() / 2);
+      write_register(ADDRESS_CONTROL, 32'h0000_0003);
+      for (int d = 0; d < decoders; d++) begin
+        check_register(margin_address(d), 0);
+      end
+      cycles(rotation_cycles());
+      wait_quiet();
+      expect_same_stream(stream + 1, "MARGIN_CLEAR in traffic");
+      check_margins(0, "after MARGIN_CLEAR in traffic");
+      write_register(ADDRESS_CONTROL, 32'h0000_0000);
+      cycles(4);
+      expect_margins_kept("after a CONTROL write of 0");
+      check_all_registers();
     endtask
 
     // core reset alone in mid-traffic, with accesses around both of its ends
@@ -495,8 +600,12 @@
       check_all_registers();
       check_register(ADDRESS_ID, 1);
 
-      // read-write fields
+      // read-write fields; CONTROL[1] reads 0 whatever was written
       write_register(ADDRESS_CONTROL, 32'hFFFF_FFFE);
+      check_register(ADDRESS_CONTROL, 1);
+      write_register(ADDRESS_CONTROL, 32'h0000_0003);
+      check_register(ADDRESS_CONTROL, 1);
+      write_register(ADDRESS_CONTROL, 32'h0000_0002);
       check_register(ADDRESS_CONTROL, 1);
       write_register(ADDRESS_CLOCK_GATE, 32'hFFFF_FFFF);
       check_register(ADDRESS_CLOCK_GATE, 1);
@@ -522,6 +631,10 @@
       axi_access(1, ADDRESS_CONTROL, 32'h1, 1, ADDRESS_CONTROL, 0, result);
       check_value(ADDRESS_CONTROL, result.rdata, 1);
       axi_access(1, ADDRESS_CONTROL, 32'h0, 1, ADDRESS_CONTROL, 0, result);
+      check_value(ADDRESS_CONTROL, result.rdata, 1);
+      axi_access(1, ADDRESS_CONTROL, 32'h3, 1, ADDRESS_CONTROL, 0, result);
+      check_value(ADDRESS_CONTROL, result.rdata, 1);
+      axi_access(1, ADDRESS_CONTROL, 32'h2, 1, ADDRESS_CONTROL, 0, result);
       check_value(ADDRESS_CONTROL, result.rdata, 1);
       cycles(8);
 
@@ -633,6 +746,7 @@
       end
       write_register(ADDRESS_PARITY_INJECT, 32'hFFFF_FFFF);
       write_register(count_address(0), 32'd0);
+      write_register(ADDRESS_CONTROL, {30'd0, 1'b1, model.enable});
       write_register(ADDRESS_CLOCK_GATE, 32'h0000_0009);
       check_register(ADDRESS_CLOCK_GATE, 0);
       check_register(ADDRESS_CONTROL, 0);
