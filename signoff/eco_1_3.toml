@@ -11,3 +11,15 @@ variant = "base"
 synth = "build/eco_1_3/synth/liskeard_vd.v"
 def = "build/eco_1_3/$variant/final.def"
 gds = "build/eco_1_3/$variant/final.gds"
+
+# the register port of release 1.2, without MARGIN_CLEAR or REVISION, must fail the bench
+[[fault]]
+patch = "tests/faults/release_1_2_registers.patch"
+fails = "bench"
+
+# an edit list with mask bit 1's select on decoder 2's decode, applied in place of the released one
+[[fault]]
+name = "edit_wrong_net"
+build = "make eco13-wrong-net WRONG_VARIANT=$variant"
+needs = ["build/spares/$variant/9_eco.odb", "build/spares/$variant/final.v", "build/spares/$variant/final.def"]
+fails = "equiv"

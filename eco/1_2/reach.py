@@ -58,7 +58,9 @@ with open(def_path) as file:
 if units is None or not cells:
     sys.exit(f"reach: {def_path} has no units or no placed cells")
 
+# a spare that a change has used (last column 'used') no longer counts
 functions = {}
+listed = set()
 for line in open(spares_path):
     fields = line.split()
     if not fields or fields[0].startswith("#"):
@@ -67,14 +69,17 @@ for line in open(spares_path):
     function = name[len(f"spare_{cluster}_"):].rsplit("_", 1)[0]
     if name not in spares:
         sys.exit(f"reach: {name} of the spare list is not placed in {def_path}")
+    listed.add(name)
+    if fields[-1] == "used":
+        continue
     functions.setdefault(function, []).append(spares[name])
-if len(spares) != sum(len(points) for points in functions.values()):
+if set(spares) != listed:
     sys.exit("reach: the DEF holds spare cells that the spare list lacks")
 
 names = [cell[0] for cell in cells]
 points = numpy.array([cell[1:] for cell in cells])
 worst = 0.0
-print(f"reach: {len(cells)} placed cells, {len(spares)} spares, target {target:.1f} um")
+print(f"reach: {len(cells)} placed cells, {len(spares)} spares, {len(spares) - sum(len(points) for points in functions.values())} used, target {target:.1f} um")
 for function in sorted(functions):
     where = numpy.array(functions[function])
     distance = numpy.abs(points[:, None, 0] - where[None, :, 0]) + numpy.abs(points[:, None, 1] - where[None, :, 1])
