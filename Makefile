@@ -2,9 +2,9 @@ TOP = liskeard_vd
 # the decoder count; 'rtl' keeps the RTL's own default, which sign-off also reads
 DECODERS ?= rtl
 VARIANT ?= base
-# release 1.2: the spare pool on the 1.1 layouts, which are the ECO of eco/1_1 on the frozen 1.0 ones, judged
-# against the RTL of rtl/
-SIGNOFF_CONFIG = signoff/spares_1_2.toml
+# release 1.3: the metal-only change of eco/1_3 on the 1.2 layouts (the spare pool on the 1.1 layouts, which
+# are the ECO of eco/1_1 on the frozen 1.0 ones), judged against the RTL of rtl/
+SIGNOFF_CONFIG = signoff/eco_1_3.toml
 
 include tools/tools.mk
 
@@ -104,8 +104,9 @@ equivalence: build/equivalence/synth/passed
 -include eco/eco.mk
 -include eco/bench.mk
 -include eco/patch.mk
--include tests/mutants/mutants.mk
 -include eco/spares.mk
+-include eco/eco_1_3.mk
+-include tests/mutants/mutants.mk
 
 .PHONY: floorplan place route final gds
 floorplan: flow-floorplan
@@ -118,7 +119,7 @@ gds: flow-gds
 build/flow/%/4_place.def: build/flow/%/4_place.odb ;
 
 # on the release's layout
-early: build/spares/$(VARIANT)/final.def
+early: build/eco_1_3/$(VARIANT)/final.def
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --early $< --out build/signoff_early/$(VARIANT)
 
 # own checks
@@ -144,20 +145,22 @@ spread-bound:
 	python3 tests/cases/spread_bound.py | tail -1
 	! python3 tests/cases/spread_bound.py --unhalved > build/spread_unhalved.log 2>&1
 
-checks: check-slvt-fails release-1-0-rtl-fails release-1-1-rtl-fails spares-checks flow-checks-fail spares-gate flow-gate-fails \
-  spares-gate-fails spares-scan-sim spares-xprop handoff-fails mutant-proofs spread-bound eco-patch-fails eco-unit \
-  eco-checks-fail spares-equivalence-final rehearsal rehearsal-equivalence rehearsal-fails spares-checks-fail
+checks: check-slvt-fails release-1-0-rtl-fails release-1-1-rtl-fails spares-checks flow-checks-fail spares-gate \
+  flow-gate-fails spares-gate-fails spares-scan-sim spares-xprop handoff-fails mutant-proofs spread-bound \
+  eco-patch-fails eco-unit eco-unit-registers eco-unit-registers-fails eco-checks-fail spares-equivalence-final rehearsal rehearsal-equivalence rehearsal-fails \
+  spares-checks-fail eco13-gate eco13-checks eco13-scan-sim eco13-xprop eco13-equivalence-final eco13-nets \
+  eco13-checks-fail
 
-# every level from a clean checkout: the frozen 1.0 layouts, the 1.1 ECO on them, the spare pool to GDS, the
-# hand-off views, then sign-off of both 1.2 outlines, the revised outline's placement against its 1.1 layout,
-# and the own checks
-signoff: flow-final eco-synth eco-equivalence spares-gds handoff
+# every level from a clean checkout: the frozen 1.0 layouts, the 1.1 ECO on them, the spare pool, the 1.3
+# metal-only change to GDS, the hand-off views, then sign-off of both 1.3 outlines, the revised outline's base
+# layers, pins and outline against its 1.2 layout, and the own checks
+signoff: flow-final eco-synth eco-equivalence spares-gds eco13-synth eco13-gds handoff
 	status=0; \
 	for variant in $(FLOW_VARIANTS); do \
 	  signoff run $(SIGNOFF_CONFIG) -D variant=$$variant || status=1; \
 	done; \
-	signoff run signoff/spares_1_2_revised_placement.toml --only lock,design,bench,placement,frozen,goals \
-	  --out build/signoff_placement_revised \
+	signoff run signoff/eco_1_3_revised_frozen.toml --only lock,design,bench,frozen,goals \
+	  --out build/signoff_frozen_revised \
 	  || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status

@@ -133,20 +133,6 @@ $(foreach variant,$(ECO_VARIANTS),$(eval $(call final_equivalence,$(variant),$(E
 
 eco-equivalence-final: $(foreach variant,$(ECO_VARIANTS),$(ECO_DIR)/$(variant)/final_equivalence/passed)
 
-# sign-off's [frozen] table for each outline's placement against its 1.0 layout, generated from the cells that
-# the ECO removed and committed
-define eco_frozen_stamps
-eco_frozen_$(1)_INPUTS = eco/frozen_config.py $(ECO_DIR)/$(1)/eco_cells.txt
-$(STAMPS)/eco_frozen_$(1).sum: $(ECO_DIR)/$(1)/8_finish.odb
-endef
-$(foreach variant,$(ECO_VARIANTS),$(eval $(call eco_frozen_stamps,$(variant))))
-
-signoff/eco_1_1_frozen_%.toml: $(STAMPS)/eco_frozen_%.sum
-	python3 eco/frozen_config.py $* $(ECO_DIR)/$*/eco_cells.txt $@
-
-.PHONY: eco-signoff-config
-eco-signoff-config: $(foreach variant,$(ECO_VARIANTS),signoff/eco_1_1_frozen_$(variant).toml)
-
 # the floorplan check's routed-layout bound must fail on an ECO'd layout that lost cells
 .PHONY: eco-checks-fail
 eco-checks-fail: $(ECO_DIR)/base/9_eco.odb

@@ -1,6 +1,6 @@
-# the layouts and sign-off configuration handed over: release 1.2, the 1.1 layouts with the spare pool
-HANDOFF_LAYOUT ?= build/spares
-HANDOFF_CONFIG ?= signoff/spares_1_2.toml
+# the layouts and sign-off configuration handed over: release 1.3, the 1.2 layouts with the metal-only change
+HANDOFF_LAYOUT ?= build/eco_1_3
+HANDOFF_CONFIG ?= signoff/eco_1_3.toml
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
 HANDOFF_THREADS = 4
@@ -164,6 +164,9 @@ handoff-fails: build/handoff/base/views.sha256
 	$(PYTHON_EXE) tests/cases/handoff_spares_moved.py $(handoff_base)_spares.txt $(handoff_damaged)/$(TOP)_spares.txt
 	$(call handoff_must_fail,spares,HANDOFF_DB=$(handoff_base).odb HANDOFF_VIEW=$(handoff_damaged)/$(TOP)_spares.txt \
 	  $(PNR_RUN) flow/handoff_spares.tcl)
+	$(PYTHON_EXE) tests/cases/handoff_spares_unmarked.py $(handoff_base)_spares.txt $(handoff_damaged)/$(TOP)_spares_unmarked.txt
+	$(call handoff_must_fail,spares_unmarked,HANDOFF_DB=$(handoff_base).odb \
+	  HANDOFF_VIEW=$(handoff_damaged)/$(TOP)_spares_unmarked.txt $(PNR_RUN) flow/handoff_spares.tcl)
 	$(PYTHON_EXE) tests/cases/handoff_rtl_sum_changed.py build/handoff/base/rtl.sha256 $(handoff_damaged)/rtl.sha256
 	$(call handoff_must_fail,rtl,$(PYTHON_EXE) scripts/check_sums.py $(handoff_damaged)/rtl.sha256 .)
 	echo "handoff-fails: every read-back failed on its damaged view"

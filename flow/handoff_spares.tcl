@@ -26,17 +26,41 @@ proc tie_net {inst} {
   return [join $nets ,]
 }
 
+# a used spare drives logic and no input of it hangs on a tie cell of the pool
+proc drives_logic {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc on_pool_tie {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal] && [string match spare_* [[$other getInst] getName]] \
+        && [string match TIE* [[[$other getInst] getMaster] getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # each line of the view against the database
 set listed 0
+set used 0
 set clusters {}
 set file [open $view]
 foreach line [split [read $file] "\n"] {
   if {$line eq "" || [string index $line 0] eq "#"} continue
-  if {[llength $line] != 7} {
+  if {[llength $line] != 8 || [lindex $line 7] ni {free used}} {
     fail "unread line in $view: $line"
     continue
   }
-  lassign $line name master cluster x y orient net
+  lassign $line name master cluster x y orient net state
   incr listed
   lappend clusters $cluster
   set inst [$block findInst $name]
@@ -57,8 +81,15 @@ foreach line [split [read $file] "\n"] {
   if {[$inst getOrient] ne $orient} {
     fail "$name is oriented [$inst getOrient], not $orient"
   }
-  if {[tie_net $inst] ne $net} {
+  if {$state eq "used"} {
+    incr used
+    if {$net ne "-" || ![drives_logic $inst] || [on_pool_tie $inst]} {
+      fail "$name is listed as used, but it drives no logic or an input of it is still tied"
+    }
+  } elseif {[tie_net $inst] ne $net} {
     fail "$name hangs on [tie_net $inst], not $net"
+  } elseif {[drives_logic $inst] && ![string match TIE* $master]} {
+    fail "$name is listed as free, but it drives logic"
   }
 }
 close $file
@@ -76,5 +107,5 @@ if {$spares != $listed || $spares == 0} {
 if {$failures > 0} {
   error "handoff_check: FAIL"
 }
-puts "handoff_check: $view lists $listed spare cells in [llength [lsort -unique $clusters]] clusters, each at its place with its master, orientation and tie net"
+puts "handoff_check: $view lists $listed spare cells in [llength [lsort -unique $clusters]] clusters, $used of them used, each at its place with its master, orientation and tie net or use"
 puts "handoff_check: pass spares"

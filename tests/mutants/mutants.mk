@@ -4,7 +4,7 @@ MUTANT_DIR ?= build/mutants
 # sign-off's survivors, by the change they make
 #   pair_a_top_index          vd_branch_metric.sv:20, bit 1 of 2'd3 inverted in metric_a's index
 #   unread_word29_read_bit2   vd_decoder.sv:325, block_read_address[2] stuck at 1 in the compare with word 29
-#   select_margin_every_edge  vd_axi_regs.sv:321, 'state == READ_TAKE' stuck at 1 for select_margin
+#   select_margin_every_edge  vd_axi_regs.sv:332, 'state == READ_TAKE' stuck at 1 for select_margin
 #   word_last_held_inverted   vd_branch_metric.sv:48, word_last_held inverted
 MUTANTS_EQUIVALENT = pair_a_top_index
 MUTANTS_OBSERVED = unread_word29_read_bit2 select_margin_every_edge word_last_held_inverted
@@ -12,9 +12,9 @@ MUTANTS_OBSERVED = unread_word29_read_bit2 select_margin_every_edge word_last_he
 # a mutant that the bench catches, on which the equivalence run must fail
 MUTANT_VISIBLE = word_first_held_inverted
 
-# the netlist of the same RTL, from make eco-synth
-MUTANT_NETLIST = $(ECO_SYNTH_DIR)/$(TOP).v
-MUTANT_STAGES = $(ECO_SYNTH_DIR)/stages
+# the netlist of the same RTL, from make eco13-synth
+MUTANT_NETLIST = $(ECO13_SYNTH_DIR)/$(TOP).v
+MUTANT_STAGES = $(ECO13_SYNTH_DIR)/stages
 
 .PHONY: mutant-proofs mutant-proofs-fail mutant-equivalence-undecided
 .PRECIOUS: $(MUTANT_DIR)/%/patched
