@@ -159,7 +159,7 @@ signoff: flow-final eco-synth eco-equivalence spares-gds eco13-synth eco13-gds h
 	for variant in $(FLOW_VARIANTS); do \
 	  signoff run $(SIGNOFF_CONFIG) -D variant=$$variant || status=1; \
 	done; \
-	signoff run signoff/eco_1_3_revised_frozen.toml --only lock,design,bench,frozen,goals \
+	signoff run signoff/eco_1_3_revised_frozen.toml --only lock,design,bench,placement,frozen,goals \
 	  --out build/signoff_frozen_revised \
 	  || status=1; \
 	$(MAKE) checks || status=1; \

@@ -41,6 +41,34 @@ liskeard_vd-eco_1_1-revised,setup_slack_ns,0.032898
 liskeard_vd-eco_1_1-revised,synth_cells,49739
 liskeard_vd-eco_1_1-revised,timed_endpoints,43428
 liskeard_vd-eco_1_1-revised,wire_length_um,288412
+liskeard_vd-eco_1_3-base,bench_symbols_per_cycle,2
+liskeard_vd-eco_1_3-base,cell_area_um2,8728.68
+liskeard_vd-eco_1_3-base,core_area_um2,22632.8
+liskeard_vd-eco_1_3-base,die_area_um2,23328
+liskeard_vd-eco_1_3-base,excepted_endpoints,8
+liskeard_vd-eco_1_3-base,exceptions,6
+liskeard_vd-eco_1_3-base,hold_slack_ns,0.012281
+liskeard_vd-eco_1_3-base,max_delays_ns,0.851
+liskeard_vd-eco_1_3-base,period_ns,0.851
+liskeard_vd-eco_1_3-base,power_mw,226.229
+liskeard_vd-eco_1_3-base,setup_slack_ns,0.01779
+liskeard_vd-eco_1_3-base,synth_cells,49729
+liskeard_vd-eco_1_3-base,timed_endpoints,43428
+liskeard_vd-eco_1_3-base,wire_length_um,289007
+liskeard_vd-eco_1_3-revised,bench_symbols_per_cycle,2
+liskeard_vd-eco_1_3-revised,cell_area_um2,8480.05
+liskeard_vd-eco_1_3-revised,core_area_um2,20554.3
+liskeard_vd-eco_1_3-revised,die_area_um2,21254.4
+liskeard_vd-eco_1_3-revised,excepted_endpoints,8
+liskeard_vd-eco_1_3-revised,exceptions,6
+liskeard_vd-eco_1_3-revised,hold_slack_ns,0.012055
+liskeard_vd-eco_1_3-revised,max_delays_ns,0.851
+liskeard_vd-eco_1_3-revised,period_ns,0.851
+liskeard_vd-eco_1_3-revised,power_mw,224.853
+liskeard_vd-eco_1_3-revised,setup_slack_ns,0.032781
+liskeard_vd-eco_1_3-revised,synth_cells,49729
+liskeard_vd-eco_1_3-revised,timed_endpoints,43428
+liskeard_vd-eco_1_3-revised,wire_length_um,289480
 liskeard_vd-revised,bench_symbols_per_cycle,2
 liskeard_vd-revised,cell_area_um2,8411.06
 liskeard_vd-revised,core_area_um2,20554.3
