@@ -298,10 +298,12 @@ Metal-only changes
 From release 1.2 a logic fix can be made on the base layers of either
 outline, with new metal and vias only. The spare list of the hand-off
 (``liskeard_vd_spares.txt``) gives every spare cell's name, master, cluster,
-place, orientation and tie net, and :doc:`floorplan` describes the pool.
-Spares are chosen from the cluster nearest the logic to be changed. No cell
-in the design is ever more than 30 um (Manhattan) from a spare of each
-function.
+place, orientation and tie net, and from release 1.3 whether a release has
+used it (``used``, with the tie net column ``-``) or not (``free``).
+:doc:`floorplan` describes the pool. Spares are chosen from the cluster
+nearest the logic to be changed. In release 1.2 no cell was more than 30 um
+(Manhattan) from a spare of each function; release 1.3 used 19 spares, and
+the reach that remains is in ``reach.txt`` of each 1.3 layout.
 
 A change is written as a list of edits, one a line, and applied by
 ``eco/metal_eco.tcl`` to the released database:
@@ -365,3 +367,35 @@ wires of the 1.1 nets                 unchanged
 timing models                         written again from the 1.2 layouts
 hand-off                              the spare list added
 ===================================== ==========================================
+
+Release 1.3
+-----------
+
+Release 1.3 adds two register fields by a change of metal alone on the
+routed release 1.2 layouts of both outlines (see :doc:`interface`, "Changes
+from release 1.2"). Software can clear every decoder's MARGIN in one core
+cycle by writing CONTROL with bit 1 set, so that all decoders measure their
+spread over the same interval, and can read the layout's release in
+ID[23:16] (0x13). A write to CONTROL keeps ENABLE in bit 0 as before, so a
+driver for release 1.2 that writes bit 1 as 0 sees no change.
+
+===================================== ==========================================
+item                                  release 1.3 against release 1.2
+===================================== ==========================================
+ports, pin order and pin shapes       unchanged
+outline, rows and supply grid         unchanged
+register map                          CONTROL[1] MARGIN_CLEAR, ID[23:16]
+                                      REVISION
+scan chains and chain table           unchanged (no spare flop used)
+cells, places and fill                unchanged (base layers as in 1.2)
+spares                                19 used in clusters b1 and d1r0, marked
+                                      ``used`` in the spare list
+wires                                 37 nets routed again on M2 to M7, 19 of
+                                      them new; every other net as in 1.2,
+                                      but one net of the revised outline that
+                                      the router moved beside a new pin
+timing models                         written again from the 1.3 layouts
+===================================== ==========================================
+
+Test programs keep the release 1.2 chain table. The edits are in
+``eco/1_3/edits.txt`` and the record of the change in ``runs/eco_1_3.rst``.

@@ -22,3 +22,6 @@ spares_trial,base,216.000 x 108.000,49739,spares,7.3,0,12.4,4,0,13666,60.9,first
 spares_1_2,base,216.000 x 108.000,49739,spares,7.3,0,12.4,4,0,13666,60.9,576 spares in the routed 1.1 layout: 0 cells moved and 0 1.1 nets changed; SIGNOFF PASS
 spares_1_2,revised,216.000 x 98.400,49739,spares,27.0,0,12.7,1,0,13417,65.8,the same pool in the routed 1.1 layout: 0 cells moved and 0 1.1 nets changed; SIGNOFF PASS
 rehearsal_1_2,base,216.000 x 108.000,49739,metal_eco,7.3,0,12.4,4,0,13666,60.9,two spare inverters as a buffer on a register-port net: base_layers kept and proved equal to the RTL; not released
+eco_1_3_trial,base,216.000 x 108.000,49729,metal_eco,7.3,0,12.4,-,0,13666,60.9,"the 1.3 edits by hand before the bench was updated: sign-off's layout checks, equiv and the wrong-net fault passed, the bench, still release 1.2's, failed on the ID read"
+eco_1_3,base,216.000 x 108.000,49729,metal_eco,7.3,0,12.4,-,0,13666,60.9,MARGIN_CLEAR and REVISION from 19 spares of b1 and d1r0: 37 nets rerouted and no other changed; SIGNOFF PASS
+eco_1_3,revised,216.000 x 98.400,49729,metal_eco,27.0,0,12.7,-,0,13417,65.8,the same 139 edits: 37 nets rerouted and net963 moved by the router's repair; SIGNOFF PASS

@@ -7,27 +7,27 @@ pair), with eight block-parallel sliding-window Viterbi decoders, each with
 three register-file macros, and an AXI4-Lite register port on a synchronous
 half-rate clock. It is one flat level, liskeard_vd, in ASAP7, delivered in a
 base outline and a revised, shorter one for the grown crosstalk canceller to
-the south. Release 1.2, the current one, adds a pool of spare cells to both
-routed layouts, ready for metal-only changes. Release 1.1 removed the
-registers' read side effects by an ECO on the routed release 1.0 layouts.
+the south. Release 1.3, the current one, adds a clear of every decoder's
+MARGIN in one core cycle and a revision field in ID, by a change of metal
+alone that rewires spare cells of the routed 1.2 layouts. Release 1.2 added
+that pool of spare cells, and release 1.1 removed the registers' read side
+effects by an ECO on the routed release 1.0 layouts.
 
 ![routed base layout](doc/layout.png)
 
 ## Targets and results
 
-The figures below are those of release 1.2. They come from the whole
+The figures below are those of release 1.3. They come from the whole
 sign-off runs recorded in `runs/signoff.csv` (names
-liskeard_vd-spares_1_2-base and liskeard_vd-spares_1_2-revised), on layouts
-built by make from the tree of commit 4dfceb8 (`runs/spares_1_2.rst`), and
-the release run of commit 0a06429 from a clean checkout repeated each of
-them (`runs/release.rst`).
+liskeard_vd-eco_1_3-base and liskeard_vd-eco_1_3-revised), on layouts
+built by make from the tree of commit 56120ed (`runs/eco_1_3.rst`).
 Setup is at the slow corner (SS, 5% OCV, 10% on the typical-only register
 files), hold at the fast one.
 
 | target | specification | base | revised |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks, frozen included) | SIGNOFF PASS (29 checks, frozen included) |
-| core clock | 851 ps | setup +17.8 ps, hold +12.3 ps | setup +32.8 ps, hold +11.9 ps |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks, frozen and faults included) | SIGNOFF PASS (30 checks, frozen and faults included) |
+| core clock | 851 ps | setup +17.8 ps, hold +12.3 ps | setup +32.8 ps, hold +12.1 ps |
 | AXI clock | 1702 ps, synchronous | in the same runs | in the same runs |
 | throughput | 2 symbols a cycle | 2.00 (bench workload) | same RTL |
 | uncertainty | setup 25 ps core, 50 ps AXI, hold 8 ps | as specified, plus 20 ps pin skew between the clocks | same |
@@ -37,25 +37,85 @@ files), hold at the fast one.
 | routing layers | signals M1 to M7, grid on M8 and M9 | M2 to M7, 0 router violations | same |
 | SLVT share | at most 35% of cells | 4.4% | 4.5% |
 | static IR drop | at most 3% per rail | 2.09% | 2.03% |
-| cells | at most 100,000 synthesized | 49,739 (DECODERS = 8) | the base's closed netlist |
+| cells | at most 100,000 synthesized | 49,729 for the 1.3 RTL (DECODERS = 8) | the base's closed netlist |
 | SRAM macros | one ring, survivor and reverse file per decoder | 24 at 8 decoders | same |
-| frozen netlist | revised equal to base, pins kept | reference | logic and pin order: 0 changes against the 1.2 base |
-| spare pool | 1.1 layout kept | 576 spares; 0 cells moved, resized or removed; 0 1.1 nets changed | same |
-| spare reach | 30 um (own target) | 29.3 um | 25.7 um |
+| frozen netlist | revised equal to base, pins kept | reference | logic and pin order: 0 changes against the 1.3 base |
+| metal-only change | base layers of 1.2 kept | 0 cells added, moved, resized or removed; 37 nets routed again, no other 1.2 net changed | same, but one net that the router moved beside a new pin |
+| spares | used from the 1.2 pool | 19 in clusters b1 and d1r0 | the same 19 |
+| spare reach after 1.3 | 30 um (own target) | 36.7 to 41.7 um for 8 functions, the rest within | 33.6 to 37.3 um for 8 functions, the rest within |
 | pins | north and west from the north-west corner, south x kept | reference | equal to 1 nm (`scripts/compare_pins`) |
 
 The requirements' 77,000 cells and 18 macros were estimates for six
 decoders. The first synthesis gave 49,807 cells at eight decoders, the
 largest accepted size (`runs/synthesis.rst`), and the specification's
 bound is twice that; nothing was padded or cut. The 1.1 RTL synthesizes
-to 49,739 cells, but the layouts carry the 1.0 closed netlist with the
-1.1 patch and the spare pool, not that synthesis.
+to 49,739 cells and the 1.3 RTL to 49,729, but the layouts carry the 1.0
+closed netlist with the 1.1 patch, the spare pool and the 1.3 edits, not
+those syntheses.
 Sign-off puts the workload's power at 226 mW, of which 193 mW are the
 register files: their Liberty gives 6.3 mW each and sign-off adds the
 specified 2.5, 1.5 or 0.8 mW on top. The grid is sized for that figure
 (`runs/supply_grid.rst`), so the drop would be lower at the specified
 macro powers alone. The register files' timing and power views are typical
 only, so paths through them and their power are estimates.
+
+## Release 1.3
+
+Release 1.3 adds two register fields (`doc/interface.rst`, "Changes from
+release 1.2"):
+
+- CONTROL[1] MARGIN_CLEAR: a write with bit 1 set clears MARGIN of every
+  decoder in one and the same core cycle, so that all eight measure their
+  path-metric spread over the same interval. Bit 0 stays ENABLE.
+- ID[23:16] REVISION reads 0x13.
+
+The ports, pins, outline, other registers, reset, flush and throughput are
+those of release 1.2, and so are the scan chains, since no spare flop was
+needed: the register port already sends a MARGIN write to the core as a
+command of one core cycle, and a CONTROL write now sends the same command
+with every decoder selected (`doc/integration.rst`, "Release 1.3").
+
+The change is metal alone. A list of 139 edits (`eco/1_3/edits.txt`),
+applied by the released metal-only stage to the routed 1.2 database of each
+outline, rewires 19 spare cells of clusters b1 and d1r0, the nearest to the
+register port, cuts 20 logic pins and routes the 37 touched nets on M2 to
+M7. No cell, place, orientation or fill cell changed, and make holds every
+other net to the 1.2 layout's; on the revised outline the router's repair
+also moved one via of a neighbouring net by 0.07 um, which make lists. The
+new nets are at most 28.5 um long, and every path through them has over
+400 ps of setup and 66 ps of hold slack. With the used spares out of the
+pool, eight functions are now farther than 30 um from some cells near b1.
+`runs/eco_1_3.rst` has the edits by function, the spares with their
+reasons, the nets' lengths and paths, the picture and the before-and-after
+tables.
+
+The bench shows both fields at the ports and fails on the 1.2 register
+port (a sign-off fault). That the eight clears come in one core cycle is
+checked at the register port's core side by its unit bench (`make
+eco-unit-registers`), and that a step in that cycle wins for its decoder by
+the decoder unit bench (`make eco-unit`), since the ports fix no step
+latency.
+
+`rtl/`, `model/`, `tb/` and `tests/` hold the sources of release 1.3. make
+derives release 1.1's RTL, which 1.2 kept, by taking `eco/1_3/rtl.patch`
+back from a copy of `rtl/`, and release 1.0's by taking `eco/1_1/rtl.patch`
+back from that, each held byte for byte to its release's sums
+(`eco/1_1/rtl.sha256`, `eco/1_0/rtl.sha256`); `make release-1-1-rtl-fails`
+and `make release-1-0-rtl-fails` show the checks failing on damaged copies.
+Built so from an empty build folder, the 1.0 and 1.1 netlists and the 1.0,
+1.1 and 1.2 DEFs of both outlines were byte for byte those of a build of
+commit 0a06429 (`runs/layout_sums_1_2.txt`).
+
+Signed off: both 1.3 outlines, SIGNOFF PASS on every check in whole runs
+with `--record`, with base layers, pins and outline held to each outline's
+1.2 layout (the revised one by `signoff/eco_1_3_revised_frozen.toml`), the
+revised logic and pin order held to the 1.3 base, both layouts' netlists
+proved equal to the 1.3 RTL, both faults caught, and every own check
+passing. Against 1.2 the worst setup and hold paths and the IR drop did not
+move (`runs/eco_1_3.rst`).
+
+The release run of this tree from a clean checkout, `make signoff` and
+`make release` for both outlines, is recorded in `runs/release.rst`.
 
 ## Release 1.2
 
@@ -93,19 +153,11 @@ register-port net, passed sign-off's frozen check with keep base_layers,
 was proved equal to the RTL, and the same check failed on copies with one
 cell moved or added. The rehearsal is not released.
 
-The current RTL is in `rtl/`: release 1.2 changes no RTL, so `rtl/`,
-`model/`, `tb/` and `tests/` hold the sources of release 1.1, which the
-bench, synthesis of the 1.1 RTL and every equivalence run read.
-Up to commit 6369347 the 1.1 changes were patches in `eco/1_1/` that make
-applied to a copy. The layouts still start from release 1.0's RTL, which
-make derives in `build/release_1_0/rtl`: a copy of `rtl/` with the RTL
-change of the ECO (`eco/1_1/rtl.patch`) taken back. Every file of that copy
-is checked against the sums of commit c706659 in `eco/1_0/rtl.sha256`, and a
-missing, extra or changed file stops the build before synthesis.
-`make release-1-0-rtl-fails` shows the check failing on damaged copies.
-Built this way from an empty build folder, the 1.0 and 1.1 synthesized
-netlists and the 1.0 and ECO'd DEFs of both outlines were byte for byte
-those of a build of commit 6369347 (`runs/layout_sums_1_1.txt`).
+Release 1.2 changed no RTL, and in its commit `rtl/`, `model/`, `tb/` and
+`tests/` held the sources of release 1.1, from which make derived release
+1.0's RTL by sum. Built that way from an empty build folder, the 1.0 and
+1.1 netlists and DEFs were byte for byte those of a build of commit 6369347
+(`runs/layout_sums_1_1.txt`).
 
 Signed off: both 1.2 outlines, SIGNOFF PASS on every check in whole runs
 with `--record`, with logic, placement, clock tree, pins and outline held to
@@ -180,69 +232,98 @@ command (1.6d).
 
 Closed:
 
-- Both 1.2 outlines pass every sign-off check in whole runs of the
+- Both 1.3 outlines pass every sign-off check in whole runs of the
   installed `signoff` command, the goals on each outline's die area and on
-  moved, resized and removed cells included. Sign-off's frozen check holds
-  each to its 1.1 layout (logic, placement, clock tree, pins and outline,
-  the spares excepted), and the revised logic and pin order to the 1.2
-  base. A second configuration holds the revised placement to its own 1.1
-  layout.
-- The spare pool's reach is within its 30 um target on both outlines, no
-  1.1 net changed its wires, and the gate fails on an unloaded cell outside
-  the pool and on a spare with a floating input.
-- The metal-only stage's rehearsal passes sign-off's base_layers check and
-  the equivalence proof, and the check fails on a moved and on an added
-  cell.
-- Both patched netlists, the 1.1 synthesized netlist, both 1.2 layouts'
-  netlists and the rehearsal's are proved equal to the RTL, and a patch with
-  its rectification tie flipped is found unequal.
-- The project's own checks pass on both 1.2 outlines: scan shift through
-  all eight chains against the 1.1 chain table, the four-state run after
-  reset (RTL, synthesized netlist and both layouts' netlists), utilization, clock insertion (axi_clk within 20 ps of core_clk),
-  floorplan and scan targets, the routed-layout gate, the SLVT share, the
-  pin comparison, the hand-off read-backs, the spread bound and the mutant
-  proofs. Each fails on its damaged input.
-- The 1.1 bench passes its twelve runs, with 98.5% line and 98.4% branch
-  coverage and 28 of 30 (18 of 20 control) mutants caught; every new check
-  fails on the 1.0 RTL. The RTL matches the reference model at every
-  DECODERS from 3 to 8.
+  added, moved, resized and removed cells included. Sign-off's frozen check
+  holds each to its 1.2 layout (base layers, pins and outline), and the
+  revised logic and pin order to the 1.3 base; a second configuration holds
+  the revised base layers to its own 1.2 layout.
+- Both 1.3 layouts' netlists are proved equal to the 1.3 RTL, by sign-off
+  and by the project's own equivalence runs. Sign-off's faults check
+  catches the 1.2 register port with the bench and an edit list with one
+  connection on the wrong net with the equivalence check.
+- The 1.3 stage touches only the nets whose pins change (and one listed
+  neighbour on revised), and its checks fail on a wire comparison without
+  that list and on an edit that names a spare the pool lacks.
+- The project's own checks pass on both 1.3 outlines: the routed-layout
+  gate (used spares count as logic, 525 unused ones as the pool), scan
+  shift through all eight chains against the 1.2 chain table, the
+  four-state run after reset (RTL, the 1.3 synthesized netlist and both
+  layouts' netlists), utilization, clock insertion, floorplan and scan
+  targets, the SLVT share, the pin comparison with each other and with
+  1.2, the hand-off read-backs (the spare list's used marks included), the
+  spread bound and the mutant proofs. Each fails on its damaged input.
+- The 1.3 bench passes its twelve runs, with 98.5% line and 98.4% branch
+  coverage and 28 of 30 (18 of 20 control) mutants caught, as in 1.2; no
+  mutant fell on the changed lines. The register-port unit bench holds
+  every MARGIN command to one core cycle, with every decoder selected for
+  MARGIN_CLEAR, and fails on release 1.2's register port and on six
+  damaged ones. The RTL matches the reference model at every DECODERS from
+  3 to 8.
+- Release 1.1's and 1.0's RTL are derived from `rtl/` and held to their
+  releases' sums, and the 1.2 layouts rebuilt from them equal those of a
+  build of 0a06429.
 - The largest path-metric spread that any input gives is 48
   (`tests/cases/spread_bound.py`, specification, Metric bound), and the
   bench drives every decoder's MARGIN to exactly 48.
-- `make handoff` writes and reads back every view of both 1.2 outlines,
-  the spare list included (`doc/integration.rst`).
+- `make handoff` writes and reads back every view of both 1.3 outlines.
+- A whole sign-off run of a metal-only change, which release 1.2 had not
+  made, passed on both outlines.
 
 Open and noted:
 
-- Four mutants survive sign-off's mutant check on the 1.1 RTL, the same
-  four as in 1.0, since no input shows them at eight decoders. The
-  equivalence run proves mutant 5 (the branch metric's top index) equal to
-  the design. On mutants 19 (a read of word 25 that would also clear word
-  29's flag), 92 (the margin select reloaded on every AXI edge) and 102 (an
-  inverted hold register of the branch metric) it gave no answer, because
-  each is harmless only in states reachable from reset; property proofs from
-  reset (`make mutant-proofs`) show that they never change a value the
-  design reads, but they are not an equivalence proof of the whole design.
+- With 19 spares used, eight functions (AO22, AOI21, AOI22, buffer,
+  inverter, NAND2, XNOR2 and XOR2) are farther than the pool's 30 um target
+  from some cells around cluster b1, up to 41.7 um on base and 37.3 um on
+  revised (`runs/eco_1_3.rst`). No spare was added.
+- On the revised outline the router's repair moved one via and three short
+  segments of `net963`, a net that no edit touched, by 0.07 um; it is listed
+  in `eco/1_3/router_repairs.txt` rather than avoided.
+- No change that uses a spare flop has been made or rehearsed; the clock
+  leaf that such a change would take, and its skew, are the spare stage's
+  estimate.
+- Sign-off's cells_added figure for the 1.2 layouts was 544 against the
+  pool's 576; which 32 it leaves out was not looked into. For 1.3 it is 0.
+- Four mutants survive sign-off's mutant check, the same four as in 1.0 to
+  1.2, since no input shows them at eight decoders. The equivalence run
+  proves mutant 5 (the branch metric's top index) equal to the design. On
+  mutants 19 (a read of word 25 that would also clear word 29's flag), 92
+  (the margin select reloaded on every AXI edge) and 102 (an inverted hold
+  register of the branch metric) it gave no answer, because each is
+  harmless only in states reachable from reset; property proofs from reset
+  (`make mutant-proofs`) show that they never change a value the design
+  reads, but they are not an equivalence proof of the whole design.
+  Mutant 19 is hidden only at 6 to 8 decoders, and 3 to 5 are not tested.
 - The top-level bench cannot show that a step wins over a MARGIN clear in
-  the same core cycle, since the specification fixes no step latency at the
-  ports; the decoder unit bench (`make eco-unit`) checks it at the decoder's
-  pins. The wrap of SYMBOL_COUNT at 2^32 is not reached in simulation.
-- The patch leaves 25 cells with a tied input, as a netlist ECO does; they
-  are proved equal to the 1.1 RTL and pass sign-off's structure check.
+  the same core cycle, since the specification fixes no step latency at
+  the ports; the decoder unit bench checks it at the decoder's pins for a
+  single clear, and the register-port unit bench that MARGIN_CLEAR selects
+  every decoder in one command. The wrap of SYMBOL_COUNT at 2^32 is not
+  reached in simulation.
+- The bench's twelve runs take 7.0 s of simulation against the 8 s that
+  design.json allows.
+- The 1.1 patch leaves 25 cells with a tied input, as a netlist ECO does;
+  they are proved equal to the RTL and pass sign-off's structure check.
 - The RTL keeps its assertion on the spread bound of 64, above the derived
   48.
+- The register files' views are typical only, so every path and power
+  figure through them is an estimate, and sign-off adds their Liberty power
+  (6.3 mW each) to the specified macro power.
+- The handed SDC files drive inputs from the slow library; the timing
+  models are written without that driving cell.
+- The GDS read-back of the hand-off streams the DEF again with the
+  project's own script, so it cannot find a fault in that script itself.
 - The scan shift simulation runs in the four-state simulator; the same
   netlist in Verilator gave wrong chains and was not used.
 - The fast corner's Liberty set mixes two releases (`tools/README.rst`);
   the platform holds no other.
+- The same 4 (base) and 1 (revised) global-route overflow tiles as in 1.1
+  stand at a macro edge; detailed routing is clean.
 - liskeard_vd is one flat level, so no flat timing across a hierarchy is
   needed and none is run.
-- No change that uses a spare flop has been rehearsed; the clock leaf that
-  such a change would take, and its skew, are the spare stage's estimate.
-  The rehearsal ran on the base outline only, and a whole sign-off run of
-  a rehearsed change was not made.
-- The layouts carry release 1.0's RTL, derived by taking the 1.1 patch back
-  from `rtl/` and checked by sum, rather than a frozen copy in the tree.
+- The earlier releases' layouts are built from RTL derived by taking
+  patches back from `rtl/`, checked by sum, rather than from frozen copies
+  in the tree.
 
 ## Building
 
@@ -256,8 +337,8 @@ it needs.
 |---|---|
 | `make bench` | the testbench through sign-off's function checks |
 | `make sizes` | the RTL against the reference model at DECODERS 3 to 8 |
-| `make release-1-0-rtl` | release 1.0's RTL, derived from `rtl/` and checked against its sums |
-| `make synth`, `make eco-synth` | synthesis of the 1.0 and the 1.1 RTL at full size, with the SLVT share |
+| `make release-1-1-rtl`, `make release-1-0-rtl` | release 1.1's and 1.0's RTL, derived from `rtl/` and checked against their sums |
+| `make synth`, `make eco-synth`, `make eco13-synth` | synthesis of the 1.0, 1.1 and 1.3 RTL at full size, with the SLVT share |
 | `make flow-final` | both 1.0 outlines from floorplan to the ECO stage |
 | `make eco-final` | the 1.1 ECO on both routed 1.0 layouts |
 | `make eco-equivalence` | the 1.1 netlist patch of both outlines, proved equal to the 1.1 RTL |
@@ -265,26 +346,31 @@ it needs.
 | `make eco-gds` | the ECO on both routed 1.0 layouts, to GDS and the marked picture |
 | `make spares`, `make spares-gds` | the spare pool in both routed 1.1 layouts, to GDS and the marked picture |
 | `make spares-reach` | each outline's reach, by spare function, against 30 um |
-| `make spares-equivalence-final` | both 1.2 layouts' netlists, proved equal to the RTL |
+| `make spares-equivalence-final` | both 1.2 layouts' netlists, proved equal to the 1.1 RTL |
+| `make eco13`, `make eco13-gds` | the 1.3 edits on both routed 1.2 layouts, to GDS and the marked picture |
+| `make eco13-reach`, `make eco13-nets` | the pool's reach without the used spares, and each rewired net's length and paths |
+| `make eco13-equivalence-final` | both 1.3 layouts' netlists, proved equal to the 1.3 RTL |
+| `make eco-unit`, `make eco-unit-registers` | the decoder and register-port unit benches |
 | `make metal-eco METAL_EDITS=FILE` | a metal-only change of a 1.2 layout (the rehearsal by default) |
 | `make rehearsal`, `make rehearsal-fails` | sign-off's base_layers check on the rehearsal, and on copies with a cell moved or added |
 | `make checks` | the project's own checks, each with the damaged input that must fail it |
 | `make handoff` | the hand-off views of both outlines, each read back |
-| `make signoff` | every level from a clean checkout to GDS and the hand-off views, the 1.1 ECO and the spare pool included, then `signoff run` for both 1.2 outlines, the revised placement check and the own checks |
-| `make release` | `signoff run --release` for both 1.2 outlines, after `make signoff` |
+| `make signoff` | every level from a clean checkout to GDS and the hand-off views, the 1.1 ECO, the spare pool and the 1.3 change included, then `signoff run` for both 1.3 outlines, the revised base-layer check and the own checks |
+| `make release` | `signoff run --release` for both 1.3 outlines, after `make signoff` |
 | `.ci/run` | what CI runs on every landing |
 
 Every stage saves its database under `build/` and is redone only when the
 content of its inputs changes. The revised outline is laid out from the
 base's final netlist, so make builds the base first. The 1.0 layouts stand
-in `build/flow/`, the ECO'd ones in `build/eco/`, and the 1.2 layouts with
-the spare pool in `build/spares/`. `make layout-sums
-REFERENCE_BUILD=DIR` compares the 1.0 netlist and both releases' layouts
-with those of another build, by sum (`runs/layout_sums_1_1.txt`). `make
-handoff` writes the hand-off views of each 1.2 outline to
+in `build/flow/`, the ECO'd ones in `build/eco/`, the 1.2 layouts with
+the spare pool in `build/spares/`, and the 1.3 layouts in
+`build/eco_1_3/`. `make layout-sums REFERENCE_BUILD=DIR` compares the
+netlists and layouts up to release 1.2 with those of another build, by sum
+(`runs/layout_sums_1_2.txt`). `make handoff` writes the hand-off views of
+each 1.3 outline to
 `build/handoff/VARIANT/` (routed database and DEF, GDS, abstract LEF, SS, TT
 and FF Liberty, netlist, SPEF, an SDC for each mode, the chain table, pin
-orders, sign-off configuration, the spare list and the sums of `rtl/` and `design.json`,
+orders, sign-off configuration, the spare list with its used marks and the sums of `rtl/` and `design.json`,
 listed in `views.sha256`). The constraints are in `constraints/`, the pin
 orders in `flow/pins/` and the sign-off configurations in `signoff/`.
 
@@ -293,12 +379,12 @@ orders in `flow/pins/` and the sign-off configurations in `signoff/`.
 | folder | contents |
 |---|---|
 | `doc/` | the specification, interface and register map, floorplan and clocking, integration notes, design review |
-| `rtl/` | the SystemVerilog RTL, release 1.1's, which release 1.2 keeps; one module per file |
+| `rtl/` | the SystemVerilog RTL of release 1.3; one module per file |
 | `model/` | the reference model and the register-file simulation models |
-| `tb/`, `tests/` | the testbench, the size test, the decoder unit bench, scan shift and four-state runs, test cases |
+| `tb/`, `tests/` | the testbench, the size test, the decoder and register-port unit benches, scan shift and four-state runs, sign-off's fault inputs, test cases |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | the layout stages, pin orders, outlines and make rules |
-| `eco/` | the 1.1 ECO (its RTL patch, the netlist patch, the ECO's layout stage and its make rules), the 1.2 spare pool and the metal-only stage, and the sums and rules that give release 1.0's RTL |
+| `eco/` | the 1.1 ECO (its RTL patch, the netlist patch, the ECO's layout stage and its make rules), the 1.2 spare pool and the metal-only stage, the 1.3 edit list and stage, and the sums and rules that give release 1.1's and 1.0's RTL |
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration, the locked limits and the per-outline feed points |
 | `runs/` | the table of runs and a record of each run that decided something |
