@@ -5,6 +5,65 @@ Each release was built from a fresh clone of its commit with an empty build
 folder, a new link to a folder under /var/cache, and every router session
 ran at 8 threads, as ``tools/tools.mk`` pins it.
 
+Release 1.3
+-----------
+
+Release 1.3 is commit a4e0cf4. On a fresh clone of it with an empty build
+folder, ``make signoff`` ran end to end in 117 minutes: the 1.1 and 1.0 RTL
+derived from ``rtl/`` and checked by sum, synthesis of the 1.0, 1.1 and 1.3
+RTL, both 1.0 outlines from floorplan to their ECO stage, the 1.1 netlist
+patch with its proofs and the ECO on both routed 1.0 layouts, the spare
+pool in both routed 1.1 layouts, the 1.3 edits on both routed 1.2 layouts
+to GDS, the hand-off views of both 1.3 outlines with their read-backs, a
+whole ``signoff run`` of each 1.3 outline, the revised outline's base-layer
+check against its 1.2 layout, and the project's own checks. ``make
+release`` then ran ``signoff run --release`` for each 1.3 outline, in
+50 minutes. Two CI dry runs, one after the other, shared the
+machine with all but the last 10 minutes of ``make signoff``, which is why
+it took longer than 1.2's 79 minutes.
+
+Verdicts
+~~~~~~~~
+
+``make signoff``::
+
+    SIGNOFF PASS liskeard_vd-eco_1_3-base: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS liskeard_vd-eco_1_3-revised: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PARTIAL liskeard_vd-eco_1_3_frozen-revised (not signed off): 6 passed; not run: ...
+
+``make release``::
+
+    SIGNOFF PASS liskeard_vd-eco_1_3-base: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS liskeard_vd-eco_1_3-revised: 31 passed; not applicable: antenna, rebuilt, levels
+
+Both whole runs include the record check (16 of 16 items), which held the
+main figures to ``runs/signoff.csv`` as recorded from the working build
+(``runs/eco_1_3.rst``), and the faults check, which caught both faults.
+The 1.3 DEFs of both outlines were byte for byte those of the working
+build, and the 1.2 DEFs those of the build of commit 0a06429, as
+``runs/layout_sums_1_2.txt`` records for an earlier build of the same
+tree. From the log of ``make signoff``::
+
+    metal_eco: 37 nets routed again, 19 of them new: ...                                 base and revised
+    release-1-1-rtl-fails: the check failed on every damaged copy
+    release-1-0-rtl-fails: the check failed on every damaged copy
+    eco13-checks-fail: the wire comparison and the spare list failed on their bad inputs
+    handoff-fails: every read-back failed on its damaged view
+
+CI
+~~
+
+``.ci/run`` ran on a fresh clone with an empty HOME while ``make signoff``
+ran. On commit a4e0cf4 it gave 20 passed, 0 failed, in 52 minutes, with
+the register-port unit bench's damaged copies in its sizes step (396 s,
+against 244 s without them). Commit 2b9bdaf
+leaves those to ``make checks`` and changes nothing else, and on it CI
+gave 20 passed, 0 failed, in 48 minutes (42 for release 1.2 in the same
+kind of dry run, 41 on the CI machine), of which the 1.0 flow took 9.6,
+the 1.1 patch and its proofs 5.0, sign-off's mutants 5.1, the sizes and
+unit benches 4.1, the early constraint checks of both 1.3 layouts 7.5, and
+the 1.3 stage with its reach and path report 1.3.
+
 Release 1.2
 -----------
 

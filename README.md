@@ -114,8 +114,15 @@ proved equal to the 1.3 RTL, both faults caught, and every own check
 passing. Against 1.2 the worst setup and hold paths and the IR drop did not
 move (`runs/eco_1_3.rst`).
 
-The release run of this tree from a clean checkout, `make signoff` and
-`make release` for both outlines, is recorded in `runs/release.rst`.
+Release 1.3 is commit a4e0cf4. From a fresh clone of it with an empty
+build folder, `make signoff` rebuilt the 1.0 layouts, the 1.1 ECO, the
+spare pool and the 1.3 change, wrote the hand-off views and gave SIGNOFF
+PASS for both 1.3 outlines (31 checks each, the record and the faults
+included), with the revised base-layer check and every own check passing,
+in 117 minutes on a shared machine; `make release` then passed for both
+outlines in 50 minutes. The 1.3 DEFs were those of the working build byte
+for byte. `.ci/run` gave 20 passed, 0 failed, in 48 minutes on commit
+2b9bdaf, which changes only `.ci/run` (`runs/release.rst`).
 
 ## Release 1.2
 
