@@ -335,7 +335,7 @@ Open and noted:
 ## Building
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`),
-OpenROAD, KLayout, Python 3 with NumPy, Tcl, SymbiYosys, the installed sign-off command `signoff`,
+OpenROAD, KLayout, Python 3 with NumPy, Tcl, SymbiYosys, Verilator (for the unit benches), the installed sign-off command `signoff`,
 and the synthesis, layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst). `.ci/run` installs the Debian packages
 it needs.
