@@ -48,7 +48,12 @@ if {$decoders eq "rtl"} {
     read_rtl -top liskeard_vd -parameter DECODERS=$decoders $sources
 }
 
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+# the functional constraints: release 1.0's, or a speed grade's (SYNTH_SDC)
+set sdc constraints/func.sdc
+if {[info exists ::env(SYNTH_SDC)] && $::env(SYNTH_SDC) ne ""} {
+    set sdc $::env(SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff -read_dir constraints $sdc
 
 synthesize -stages $out/stages
 
