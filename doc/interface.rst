@@ -142,13 +142,18 @@ Register rules
   nothing, and bit 1 reads 0. While the core reset is active the write is
   answered OKAY, as CONTROL is an AXI-domain register, and the clear adds
   nothing to the reset, which holds MARGIN at 0.
-- REVISION (ID[23:16]) holds the layout's release as two hexadecimal digits,
-  major and minor: 0x13 in release 1.3, and 0 in releases 1.0 to 1.2. A later
-  release that changes the layout by metal alone sets it to its own number
-  by the same kind of edit as release 1.3: a bit that turns to 1 gets the ID
-  read select ORed into the input of its read-data register by a spare
-  cell, and a bit that turns to 0 has that spare's input returned to its
-  pool tie. A release that is synthesized again sets it in the RTL.
+- REVISION (ID[23:16]) holds the release of the function as two hexadecimal
+  digits, major and minor: 0x13 for the function of release 1.3, and 0 in
+  releases 1.0 to 1.2. It names the function, not the layout or the speed
+  grade, so both grades of the 1.3 function (1.175 GHz and 1.25 GHz) read
+  0x13, and a layout built again for another clock keeps every port's cycle
+  behaviour and the same value. Software tells the grades apart by the
+  chip's own identification. A later release that changes the function by
+  metal alone sets REVISION to its own number by the same kind of edit as
+  release 1.3: a bit that turns to 1 gets the ID read select ORed into the
+  input of its read-data register by a spare cell, and a bit that turns to 0
+  has that spare's input returned to its pool tie. A release that changes the
+  function and is synthesized again sets it in the RTL.
 - A write that clears ENABLE stops the merge before the flush, so every
   reverse-memory word that was read, and counted, reaches the PCS.
 
