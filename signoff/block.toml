@@ -1,16 +1,9 @@
 related_clocks = [["core_clk", "axi_clk"]]
 
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 # Every port has a delay in both modes. The specification's budgets name one mode each, so the
-# functional ports keep their functional budgets in shift, and the scan ports get half a core
-# period in the functional mode, where the scan inputs are still timed to the flops' SI pins.
+# functional ports keep their functional budgets in shift, and the scan ports get 425 ps (half of
+# release 1.0's core period, kept in ps by the 1.25 GHz grade) in the functional mode, where the
+# scan inputs are still timed to the flops' SI pins.
 [[timing.port]]
 name = "eq_*"
 modes = ["shift"]

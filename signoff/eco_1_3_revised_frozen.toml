@@ -1,7 +1,7 @@
 # The revised outline's whole run holds its logic to the base's 1.3 layout, so its base layers, pins and
 # outline against its own routed 1.2 layout are judged by this second configuration, run with --only
 # lock,design,bench,placement,frozen,goals, since the locked goals need the bench's and the placement's figures.
-include = ["signoff/liskeard_vd.limits.toml", "signoff/block.toml", "signoff/power_revised.toml"]
+include = ["signoff/liskeard_vd.limits.toml", "signoff/block.toml", "signoff/modes.toml", "signoff/power_revised.toml"]
 design = "design.json"
 name = "liskeard_vd-eco_1_3_frozen-revised"
 
