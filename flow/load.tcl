@@ -19,6 +19,9 @@ proc read_constraints {} {
   # the flow times shift paths in the functional mode too, so that scan inputs get hold repair;
   # sign-off holds scan_en by case analysis in each mode
   unset_case_analysis [get_ports scan_en]
+  if {$::scan_en_setup eq "shift"} {
+    set_false_path -setup -from [get_ports scan_en]
+  }
 
   source $::platform/setRC.tcl
   foreach layer {M8 M9} {

@@ -107,6 +107,9 @@ set clock_match_limit 20
 set clock_delay_buffers {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
 set hold_margin 15
 set setup_margin 0
+# the flow times scan_en in the functional mode as well (read_constraints): func keeps its setup there too,
+# shift leaves its setup to the shift mode, where sign-off times it
+set scan_en_setup func
 
 # finishing
 set fill_masters {}
@@ -131,3 +134,10 @@ set track_table {
 # M2 tracks repeat with the rows, clear of the rail at the row edge
 set m2_track_offsets {0.045 0.081 0.117 0.153 0.189 0.225 0.270}
 set m2_track_pitch 0.270
+
+# a speed grade's own settings, from its make include; unset, each keeps the value above
+foreach {name variable} {FLOW_SETUP_MARGIN setup_margin FLOW_HOLD_MARGIN hold_margin FLOW_SCAN_EN_SETUP scan_en_setup} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    set $variable $::env($name)
+  }
+}
