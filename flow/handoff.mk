@@ -1,32 +1,83 @@
-# the layouts and sign-off configuration handed over: release 1.3, the 1.2 layouts with the metal-only change
-HANDOFF_LAYOUT ?= build/eco_1_3
-HANDOFF_CONFIG ?= signoff/eco_1_3.toml
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
 HANDOFF_THREADS = 4
 PYTHON_EXE ?= python3
 
-handoff_scripts = flow/handoff.mk flow/handoff.tcl flow/handoff_check.tcl flow/handoff_gds.py flow/handoff_config.py \
-  flow/handoff_spares.tcl flow/gds.py scripts/check_sums.py
+# release 1.3: the 1.2 layouts with the metal-only change, into build/handoff/VARIANT
+HANDOFF_LAYOUT ?= build/eco_1_3
+HANDOFF_CONFIG ?= signoff/eco_1_3.toml
+HANDOFF_FUNC_SDC ?= constraints/func.sdc
+HANDOFF_SHIFT_SDC ?= constraints/shift.sdc
 
-# the release's RTL, listed by sum in the hand-off
-handoff_rtl = $(sort $(shell find rtl -type f)) design.json
+# the 1.25 GHz grade: its own layouts, periods and sources, into build/handoff/grade_1250/VARIANT
+GRADE_HANDOFF_LAYOUT ?= build/grade_1250
+GRADE_HANDOFF_CONFIG ?= signoff/grade_1250.toml
+GRADE_HANDOFF_FUNC_SDC ?= constraints/grade_1250/func.sdc
+GRADE_HANDOFF_SHIFT_SDC ?= constraints/grade_1250/shift.sdc
+GRADE_HANDOFF_DESIGN ?= grade_1250/design.json
+
+handoff_products = eco_1_3 grade_1250
+
+handoff_eco_1_3_dir = build/handoff
+handoff_eco_1_3_work = build/handoff_work
+handoff_eco_1_3_layout = $(HANDOFF_LAYOUT)
+handoff_eco_1_3_config = $(HANDOFF_CONFIG)
+handoff_eco_1_3_func_sdc = $(HANDOFF_FUNC_SDC)
+handoff_eco_1_3_shift_sdc = $(HANDOFF_SHIFT_SDC)
+handoff_eco_1_3_rtl = $(sort $(shell find rtl -type f))
+handoff_eco_1_3_sources = $(handoff_eco_1_3_rtl) design.json
+handoff_eco_1_3_sources_title = rtl/ and design.json of the release
+
+handoff_grade_1250_dir = build/handoff/grade_1250
+handoff_grade_1250_work = build/handoff_work/grade_1250
+handoff_grade_1250_layout = $(GRADE_HANDOFF_LAYOUT)
+handoff_grade_1250_config = $(GRADE_HANDOFF_CONFIG)
+handoff_grade_1250_func_sdc = $(GRADE_HANDOFF_FUNC_SDC)
+handoff_grade_1250_shift_sdc = $(GRADE_HANDOFF_SHIFT_SDC)
+handoff_grade_1250_rtl := $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  $(GRADE_HANDOFF_DESIGN) 2>/dev/null)
+# The sum list is read back by scripts/check_sums.py, which wants every file of each top folder that it
+# names, so the grade's RTL, design file and constraints bring their whole folders.
+handoff_top_folders = $(sort $(foreach path,$(1),$(firstword $(subst /, ,$(path)))))
+handoff_grade_1250_sources = $(sort $(foreach top,$(call handoff_top_folders,$(handoff_grade_1250_rtl) \
+  $(GRADE_HANDOFF_DESIGN) $(wildcard $(dir $(GRADE_HANDOFF_FUNC_SDC))*)),$(shell find $(top) -type f)))
+handoff_grade_1250_sources_title = the grade's RTL, design file and constraints, with the rest of their folders
+
+handoff_scripts = flow/handoff.mk flow/handoff.tcl flow/handoff_check.tcl flow/handoff_model.tcl flow/handoff_gds.py \
+  flow/handoff_config.py flow/handoff_spares.tcl flow/gds.py scripts/check_sums.py
 
 # The revised outline keeps the chains of the base's closed netlist, and with them the base's chain table.
-handoff_scan_table = $(firstword $(wildcard $(HANDOFF_LAYOUT)/$(1)/scan_chains.txt) $(HANDOFF_LAYOUT)/base/scan_chains.txt)
+handoff_scan_table = $(firstword $(wildcard $(1)/$(2)/scan_chains.txt) $(1)/base/scan_chains.txt)
 
-define handoff_variant_stamps
-handoff_$(1)_INPUTS = $(handoff_scripts) $(HANDOFF_LAYOUT)/$(1)/9_eco.odb $(HANDOFF_LAYOUT)/$(1)/final.def \
-  $(HANDOFF_LAYOUT)/$(1)/final.gds $(HANDOFF_LAYOUT)/$(1)/spares.txt $(call handoff_scan_table,$(1)) $(wildcard flow/pins/*.pins) $(wildcard signoff/*.toml) \
-  $(handoff_rtl) $(flow_common)
-handoff_$(1)_SETTINGS = VARIANT=$(1) HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) HANDOFF_CONFIG=$(HANDOFF_CONFIG) HANDOFF_CORNERS=$(HANDOFF_CORNERS) HANDOFF_THREADS=$(HANDOFF_THREADS) $(flow_settings)
-$(STAMPS)/handoff_$(1).sum: $(HANDOFF_LAYOUT)/$(1)/9_eco.odb $(HANDOFF_LAYOUT)/$(1)/final.gds
+define handoff_stamps
+handoff_$(1)_$(2)_INPUTS = $(handoff_scripts) $(handoff_$(1)_layout)/$(2)/9_eco.odb $(handoff_$(1)_layout)/$(2)/final.def \
+  $(handoff_$(1)_layout)/$(2)/final.gds $(handoff_$(1)_layout)/$(2)/spares.txt \
+  $(call handoff_scan_table,$(handoff_$(1)_layout),$(2)) $(wildcard flow/pins/*.pins) $(wildcard signoff/*.toml) \
+  $(handoff_$(1)_sources) $(handoff_$(1)_func_sdc) $(handoff_$(1)_shift_sdc) $(flow_common)
+handoff_$(1)_$(2)_SETTINGS = VARIANT=$(2) LAYOUT=$(handoff_$(1)_layout) CONFIG=$(handoff_$(1)_config) \
+  FUNC_SDC=$(handoff_$(1)_func_sdc) SHIFT_SDC=$(handoff_$(1)_shift_sdc) HANDOFF_CORNERS=$(HANDOFF_CORNERS) \
+  HANDOFF_THREADS=$(HANDOFF_THREADS) $(PNR_VERSION)
+$(STAMPS)/handoff_$(1)_$(2).sum: $(handoff_$(1)_layout)/$(2)/9_eco.odb $(handoff_$(1)_layout)/$(2)/final.gds
 endef
-$(foreach variant,$(FLOW_VARIANTS),$(eval $(call handoff_variant_stamps,$(variant))))
+$(foreach product,$(handoff_products),$(foreach variant,$(FLOW_VARIANTS),\
+  $(eval $(call handoff_stamps,$(product),$(variant)))))
 
-handoff_dir = build/handoff/$*
-handoff_work = build/handoff_work/$*
-handoff_env = $(flow_env) FLOW_BUILD=$(HANDOFF_LAYOUT)/$* HANDOFF_DIR=$(handoff_dir) HANDOFF_WORK=$(handoff_work)
+handoff_eco_1_3_views = $(foreach variant,$(FLOW_VARIANTS),$(handoff_eco_1_3_dir)/$(variant)/views.sha256)
+handoff_grade_1250_views = $(foreach variant,$(FLOW_VARIANTS),$(handoff_grade_1250_dir)/$(variant)/views.sha256)
+$(handoff_eco_1_3_views): private handoff_product = eco_1_3
+$(handoff_grade_1250_views): private handoff_product = grade_1250
+# the router's sessions keep to the hand-off's threads; private, so that no layout built first takes them
+$(handoff_eco_1_3_views) $(handoff_grade_1250_views) handoff-fails: private PNR_THREADS = $(HANDOFF_THREADS)
+
+# the product's settings, for the recipe of one variant ($*)
+handoff_dir = $(handoff_$(handoff_product)_dir)/$*
+handoff_work = $(handoff_$(handoff_product)_work)/$*
+handoff_layout = $(handoff_$(handoff_product)_layout)/$*
+handoff_config = $(handoff_$(handoff_product)_config)
+handoff_func_sdc = $(handoff_$(handoff_product)_func_sdc)
+handoff_sources = $(handoff_$(handoff_product)_sources)
+handoff_env = VARIANT=$* FLOW_BUILD=$(handoff_layout) FLOW_NETLIST=$(handoff_layout)/final.v FLOW_SDC=$(handoff_func_sdc) \
+  HANDOFF_DIR=$(handoff_dir) HANDOFF_WORK=$(handoff_work) HANDOFF_SHIFT_SDC=$(handoff_$(handoff_product)_shift_sdc)
 handoff_check = $(OPENROAD) -no_init -no_splash -exit -threads $(HANDOFF_THREADS) flow/handoff_check.tcl
 handoff_pins = $(addprefix pins/,$(notdir $(wildcard flow/pins/*.pins)))
 
@@ -34,37 +85,40 @@ handoff_pins = $(addprefix pins/,$(notdir $(wildcard flow/pins/*.pins)))
 handoff_read_back = log=$(handoff_work)/check_$(1).log; \
   { $(2); } > $$log 2>&1 || { grep -E "FAIL|ERROR|Error" $$log | head -20; exit 1; }; \
   ! grep -E "^\[ERROR|^Error" $$log || exit 1; \
-  grep -E "^(handoff_(check|gds|config)|check_sums): " $$log | sed "s/^/$* /"; \
+  grep -E "^(handoff_(check|gds|config)|check_sums): " $$log | sed "s/^/$(handoff_product) $* /"; \
   printf '%s\n' $(3) >> $(handoff_work)/read_back.txt
 
-# The timing views are written from a copy of the constraints without set_driving_cell, because the
-# timing model counts the input driver into every arc from a port.
-build/handoff/%/views.sha256: $(STAMPS)/handoff_%.sum
+# The timing models are written from a copy of the constraints folder without set_driving_cell, because a
+# model that took the input drivers into its port arcs would count the chip's own drivers twice. The whole
+# folder is copied so that an SDC's sources by relative path reach the cleaned files too.
+define handoff_views
 	rm -rf $(handoff_dir) $(handoff_work)
 	mkdir -p $(handoff_dir)/pins $(handoff_work)/model_sdc
-	grep -q "^set_driving_cell" constraints/common.sdc
-	sed "/^set_driving_cell/d" constraints/common.sdc > $(handoff_work)/model_sdc/common.sdc
-	cp $(FLOW_SDC) $(handoff_work)/model_sdc/
-	! grep -q "set_driving_cell" $(handoff_work)/model_sdc/*.sdc
+	test -f $(handoff_func_sdc) && test -n "$(handoff_$(handoff_product)_rtl)"
+	grep -rq "^set_driving_cell" constraints
+	cp -r constraints $(handoff_work)/model_sdc/
+	find $(handoff_work)/model_sdc -type f -exec sed -i "/^set_driving_cell/d" {} +
+	! grep -rq "set_driving_cell" $(handoff_work)/model_sdc
 
-# views from a copy of the routed database, so that all of them come from the same one
-	cp $(HANDOFF_LAYOUT)/$*/9_eco.odb $(handoff_dir)/$(TOP).odb
-	cp $(HANDOFF_LAYOUT)/$*/final.def $(handoff_dir)/$(TOP).def
-	cp $(HANDOFF_LAYOUT)/$*/final.gds $(handoff_dir)/$(TOP).gds
+	# views from a copy of the routed database, so that all of them come from the same one
+	cp $(handoff_layout)/9_eco.odb $(handoff_dir)/$(TOP).odb
+	cp $(handoff_layout)/final.def $(handoff_dir)/$(TOP).def
+	cp $(handoff_layout)/final.gds $(handoff_dir)/$(TOP).gds
 	for step in views shift $(HANDOFF_CORNERS); do \
-	  $(handoff_env) HANDOFF_STEP=$$step HANDOFF_SDC=$(handoff_work)/model_sdc/$(notdir $(FLOW_SDC)) \
+	  $(handoff_env) HANDOFF_STEP=$$step HANDOFF_SDC=$(handoff_work)/model_sdc/$(handoff_func_sdc) \
 	    $(PNR_RUN) flow/handoff.tcl > $(handoff_work)/write_$$step.log 2>&1 \
 	    || { tail -20 $(handoff_work)/write_$$step.log; exit 1; }; \
-	  grep "^handoff: " $(handoff_work)/write_$$step.log | sed "s/^/$* /"; \
+	  grep "^handoff: " $(handoff_work)/write_$$step.log | sed "s/^/$(handoff_product) $* /"; \
 	done
 	cp flow/pins/*.pins $(handoff_dir)/pins/
-	cp $(call handoff_scan_table,$*) $(handoff_dir)/scan_chains.txt
-	cp $(HANDOFF_LAYOUT)/$*/spares.txt $(handoff_dir)/$(TOP)_spares.txt
-	HANDOFF_CONFIG=$(HANDOFF_CONFIG) $(PYTHON_EXE) flow/handoff_config.py copy $* $(handoff_dir) | sed "s/^/$* /"
-	{ echo "# rtl/ and design.json of the release, by path from the project's root"; sha256sum $(handoff_rtl); } \
-	  > $(handoff_dir)/rtl.sha256
+	cp $(call handoff_scan_table,$(handoff_$(handoff_product)_layout),$*) $(handoff_dir)/scan_chains.txt
+	cp $(handoff_layout)/spares.txt $(handoff_dir)/$(TOP)_spares.txt
+	HANDOFF_CONFIG=$(handoff_config) $(PYTHON_EXE) flow/handoff_config.py copy $* $(handoff_dir) \
+	  | sed "s/^/$(handoff_product) $* /"
+	{ echo "# $(handoff_$(handoff_product)_sources_title), by path from the project's root"; \
+	  sha256sum $(handoff_sources); } > $(handoff_dir)/rtl.sha256
 
-# each view read back in a session of its own
+	# each view read back in a session of its own
 	$(call handoff_read_back,odb,$(handoff_env) HANDOFF_CHECK=odb HANDOFF_VIEW=$(handoff_dir)/$(TOP).odb \
 	  $(PNR_RUN) flow/handoff_check.tcl,$(TOP).odb)
 	$(call handoff_read_back,def,$(handoff_env) HANDOFF_CHECK=def HANDOFF_VIEW=$(handoff_dir)/$(TOP).def \
@@ -72,7 +126,8 @@ build/handoff/%/views.sha256: $(STAMPS)/handoff_%.sum
 	$(call handoff_read_back,lef,$(handoff_env) HANDOFF_CHECK=lef HANDOFF_VIEW=$(handoff_dir)/$(TOP).lef \
 	  $(handoff_check),$(TOP).lef $(handoff_pins))
 	$(foreach code,$(HANDOFF_CORNERS),$(call handoff_read_back,lib_$(code),$(handoff_env) HANDOFF_CHECK=lib \
-	  HANDOFF_CORNER=$(code) HANDOFF_VIEW=$(handoff_dir)/$(TOP)_$(code).lib $(handoff_check),$(TOP)_$(code).lib);)
+	  HANDOFF_CORNER=$(code) HANDOFF_VIEW=$(handoff_dir)/$(TOP)_$(code).lib \
+	  $(PNR_RUN) flow/handoff_check.tcl,$(TOP)_$(code).lib);)
 	$(call handoff_read_back,corners,$(handoff_env) HANDOFF_CHECK=corners \
 	  HANDOFF_VIEW="$(foreach code,SS TT FF,$(handoff_dir)/$(TOP)_$(code).lib)" $(handoff_check),)
 	$(call handoff_read_back,netlist,$(handoff_env) HANDOFF_CHECK=netlist HANDOFF_VIEW=$(handoff_dir)/$(TOP).v \
@@ -88,28 +143,36 @@ build/handoff/%/views.sha256: $(STAMPS)/handoff_%.sum
 	  || { tail -20 $(handoff_work)/restream.log; exit 1; }
 	$(call handoff_read_back,gds,$(PYTHON_EXE) flow/handoff_gds.py $(handoff_dir)/$(TOP).gds \
 	  $(handoff_work)/restreamed.gds $(TOP),$(TOP).gds)
-	$(call handoff_read_back,config,HANDOFF_CONFIG=$(HANDOFF_CONFIG) $(PYTHON_EXE) flow/handoff_config.py check $* $(handoff_dir),\
-	  $$(sed "s/:.*//" $(handoff_dir)/signoff/includes.txt) signoff/includes.txt)
+	$(call handoff_read_back,config,HANDOFF_CONFIG=$(handoff_config) $(PYTHON_EXE) flow/handoff_config.py check $* \
+	  $(handoff_dir),$$(sed "s/:.*//" $(handoff_dir)/signoff/includes.txt) signoff/includes.txt)
 	$(call handoff_read_back,spares,HANDOFF_DB=$(handoff_dir)/$(TOP).odb HANDOFF_VIEW=$(handoff_dir)/$(TOP)_spares.txt \
 	  $(PNR_RUN) flow/handoff_spares.tcl,$(TOP)_spares.txt)
 	$(call handoff_read_back,rtl,$(PYTHON_EXE) scripts/check_sums.py $(handoff_dir)/rtl.sha256 .,rtl.sha256)
 
-# every file handed over, once each has been read back
+	# every file handed over, once each has been read back
 	cd $(handoff_dir) && find . -type f | sed "s|^\./||" | sort > $(CURDIR)/$(handoff_work)/handed.txt
 	grep -v "^$$" $(handoff_work)/read_back.txt | sort -u > $(handoff_work)/read_back_sorted.txt
 	diff $(handoff_work)/handed.txt $(handoff_work)/read_back_sorted.txt \
 	  || { echo "handoff: the files above were not read back, or are missing"; exit 1; }
 	cd $(handoff_dir) && sha256sum $$(cat $(CURDIR)/$(handoff_work)/handed.txt) > views.sha256.next \
 	  && mv views.sha256.next views.sha256
-	echo "$* handoff: $$(wc -l < $(handoff_dir)/views.sha256) files in $(handoff_dir)/views.sha256"
+	echo "$(handoff_product) $* handoff: $$(wc -l < $(handoff_dir)/views.sha256) files in $(handoff_dir)/views.sha256"
+endef
 
-.PHONY: handoff handoff-fails
-handoff: $(foreach variant,$(FLOW_VARIANTS),build/handoff/$(variant)/views.sha256)
+$(handoff_eco_1_3_views): $(handoff_eco_1_3_dir)/%/views.sha256: $(STAMPS)/handoff_eco_1_3_%.sum
+	$(handoff_views)
 
-# each read-back must fail on a damaged copy of the base outline's view
+$(handoff_grade_1250_views): $(handoff_grade_1250_dir)/%/views.sha256: $(STAMPS)/handoff_grade_1250_%.sum
+	$(handoff_views)
+
+.PHONY: handoff grade-handoff handoff-fails
+handoff: $(handoff_eco_1_3_views)
+grade-handoff: $(handoff_grade_1250_views)
+
+# each read-back must fail on a damaged copy of release 1.3's base view
 handoff_damaged = build/handoff_work/damaged
-handoff_base_env = VARIANT=base FLOW_BUILD=$(HANDOFF_LAYOUT)/base FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
-  HANDOFF_DIR=build/handoff/base HANDOFF_WORK=build/handoff_work/base
+handoff_base_env = VARIANT=base FLOW_BUILD=$(HANDOFF_LAYOUT)/base FLOW_NETLIST=$(HANDOFF_LAYOUT)/base/final.v \
+  FLOW_SDC=$(HANDOFF_FUNC_SDC) HANDOFF_DIR=build/handoff/base HANDOFF_WORK=build/handoff_work/base
 handoff_base = build/handoff/base/$(TOP)
 
 # NAME COMMAND: the read-back must end in its own failure
@@ -137,7 +200,13 @@ handoff-fails: build/handoff/base/views.sha256
 	  HANDOFF_PINS=$(handoff_damaged)/pins $(handoff_check))
 	$(PYTHON_EXE) tests/cases/handoff_lib_pin_removed.py $(handoff_base)_SS.lib $(handoff_damaged)/$(TOP)_SS.lib
 	$(call handoff_must_fail,lib,$(handoff_base_env) HANDOFF_CHECK=lib HANDOFF_CORNER=SS \
-	  HANDOFF_VIEW=$(handoff_damaged)/$(TOP)_SS.lib $(handoff_check))
+	  HANDOFF_VIEW=$(handoff_damaged)/$(TOP)_SS.lib $(PNR_RUN) flow/handoff_check.tcl)
+	$(handoff_base_env) HANDOFF_WORK=$(handoff_damaged) DAMAGE_SOURCE=$(handoff_base)_SS.lib \
+	  DAMAGE_TARGET=$(handoff_damaged)/$(TOP)_SS_driven.lib $(PNR_RUN) tests/cases/handoff_lib_driving_cell.tcl \
+	  > $(handoff_damaged)/damage_lib_driving_cell.log 2>&1 || { tail -5 $(handoff_damaged)/damage_lib_driving_cell.log; exit 1; }
+	grep "^handoff_lib_driving_cell: " $(handoff_damaged)/damage_lib_driving_cell.log
+	$(call handoff_must_fail,lib_driving_cell,$(handoff_base_env) HANDOFF_CHECK=lib HANDOFF_CORNER=SS \
+	  HANDOFF_VIEW=$(handoff_damaged)/$(TOP)_SS_driven.lib $(PNR_RUN) flow/handoff_check.tcl)
 	$(PYTHON_EXE) tests/cases/handoff_lib_corner_copied.py $(handoff_base)_SS.lib $(handoff_damaged)/$(TOP)_FF.lib
 	$(call handoff_must_fail,corners,$(handoff_base_env) HANDOFF_CHECK=corners \
 	  HANDOFF_VIEW="$(handoff_base)_SS.lib $(handoff_base)_TT.lib $(handoff_damaged)/$(TOP)_FF.lib" $(handoff_check))

@@ -44,7 +44,7 @@ if {$step eq "views"} {
 set ::clock_tree_built 1
 switch $step {
   views {read_sdc $sdc_file}
-  shift {read_sdc constraints/shift.sdc}
+  shift {read_sdc $::env(HANDOFF_SHIFT_SDC)}
   default {read_sdc $::env(HANDOFF_SDC)}
 }
 set_propagated_clock [all_clocks]

@@ -3,6 +3,7 @@ set out_dir $::env(HANDOFF_DIR)
 set check $::env(HANDOFF_CHECK)
 set view $::env(HANDOFF_VIEW)
 source $::env(HANDOFF_WORK)/figures.tcl
+source flow/handoff_model.tcl
 
 set failures 0
 proc fail {message} {
@@ -227,6 +228,70 @@ switch $check {
     }
     puts "handoff_check: $view pins [llength $names], inputs without a check [llength $unchecked]\
       (none drives a cell), arcs by role $roles"
+
+    # Each setup and hold entry at zero transition against flat timing of the handed netlist and
+    # parasitics without the driving cells, which belong to the chip's side. The models of both 1.3
+    # outlines agreed with the router's timer within 0.12 ps at every corner. Counting the driving cells
+    # moves three quarters of the SS entries by more than the tolerance, and some by 23 ps. This check
+    # must run in the router, because OpenROAD's timer put three AXI inputs up to 8 ps from the model.
+    set tolerance 1.0
+    lassign [read_model $view] templates arcs
+    set checks {}
+    set inputs {}
+    foreach arc $arcs {
+      if {[dict exists $arc timing_type] && [regexp {^(setup|hold)_rising$} [dict get $arc timing_type] -> type]} {
+        lappend checks [list [dict get $arc pin] [dict get $arc related_pin] $type $arc]
+        dict set inputs [dict get $arc pin] [dict get $arc related_pin]
+      }
+    }
+    foreach type {setup hold} {
+      set parsed [llength [lsearch -all -index 2 $checks $type]]
+      set counted [expr {[dict exists $roles $type] ? [dict get $roles $type] : 0}]
+      if {$parsed != $counted} {
+        fail "$view holds $parsed $type groups as text, where the timer reads $counted"
+      }
+    }
+    time_flat_ports $out_dir $code $inputs
+    if {[llength [get_cells *]] != $expected(netlist_cells)} {
+      fail "flat timing linked [llength [get_cells *]] cells of $design.v, not $expected(netlist_cells)"
+    }
+
+    set compared 0
+    set largest 0.0
+    set largest_entry ""
+    set off {}
+    set exceptions {}
+    foreach constraint $checks {
+      lassign $constraint port clock type arc
+      foreach edge {rise fall} {
+        set model [zero_transition_entry $templates [dict get $arc ${edge}_constraint]]
+        set flat [flat_port_check $port $clock $edge $type]
+        if {$flat eq ""} {
+          lappend exceptions "$port $type $edge"
+          continue
+        }
+        incr compared
+        set difference [expr {$model - $flat}]
+        set entry [format "%s %s %s: model %.2f ps, flat %.2f ps" $port $type $edge $model $flat]
+        if {abs($difference) > abs($largest)} {
+          set largest $difference
+          set largest_entry $entry
+        }
+        if {abs($difference) > $tolerance} {
+          lappend off $entry
+        }
+      }
+    }
+    if {$compared == 0} {
+      fail "$view has no setup or hold entry that flat timing reaches"
+    }
+    if {[llength $off] > 0} {
+      fail "$view differs from flat timing without driving cells by over $tolerance ps in [llength $off] of\
+        $compared entries at zero transition (first: [lindex $off 0])"
+    }
+    puts [format "handoff_check: %s against flat timing: %d setup and hold entries, largest difference %.2f ps\
+      (%s), under a path delay and not compared: %s" $view $compared $largest $largest_entry \
+      [expr {[llength $exceptions] ? [join $exceptions ", "] : "none"}]]
   }
 
   corners {
