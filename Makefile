@@ -34,7 +34,7 @@ $(STAMPS)/%.sum: FORCE
 # the RTL of releases 1.1 and 1.0, derived from rtl/
 include eco/releases.mk
 
-.PHONY: spread-bound scan-sim all lint bench function sizes synth synth-sizes equivalence early checks check-slvt check-slvt-layout check-slvt-fails signoff release ci clean-synth
+.PHONY: spread-bound scan-sim all lint bench function sizes synth synth-sizes equivalence early checks check-slvt check-slvt-layout check-slvt-fails signoff release grade-signoff grade-release ci clean-synth
 all: synth
 
 # lint
@@ -106,6 +106,9 @@ equivalence: build/equivalence/synth/passed
 -include eco/patch.mk
 -include eco/spares.mk
 -include eco/eco_1_3.mk
+-include grade_1250/grade.mk
+-include tests/lockstep/lockstep.mk
+-include scripts/ir_estimate.mk
 -include tests/mutants/mutants.mk
 
 .PHONY: floorplan place route final gds
@@ -149,7 +152,7 @@ checks: check-slvt-fails release-1-0-rtl-fails release-1-1-rtl-fails spares-chec
   flow-gate-fails spares-gate-fails spares-scan-sim spares-xprop handoff-fails mutant-proofs spread-bound \
   eco-patch-fails eco-unit eco-unit-registers eco-unit-registers-fails eco-checks-fail spares-equivalence-final rehearsal rehearsal-equivalence rehearsal-fails \
   spares-checks-fail eco13-gate eco13-checks eco13-scan-sim eco13-xprop eco13-equivalence-final eco13-nets \
-  eco13-checks-fail
+  eco13-checks-fail layout-sums-check layout-sums-check-fails
 
 # every level from a clean checkout: the frozen 1.0 layouts, the 1.1 ECO on them, the spare pool, the 1.3
 # metal-only change to GDS, the hand-off views, then sign-off of both 1.3 outlines, the revised outline's base
@@ -170,6 +173,28 @@ release:
 	status=0; \
 	for variant in $(FLOW_VARIANTS); do \
 	  signoff run $(SIGNOFF_CONFIG) -D variant=$$variant --release --out build/signoff_release/$$variant || status=1; \
+	done; \
+	exit $$status
+
+# The 1.25 GHz grade, a product of its own beside release 1.3: its synthesis and both layouts to GDS, the
+# spare pool, the hand-off views, sign-off of both outlines and the grade's own checks. make signoff and make
+# release stay release 1.3's.
+grade_checks = grade-gate grade-checks grade-scan-sim grade-xprop grade-equivalence-final grade-lockstep \
+  grade-lockstep-fails grade-start grade-classes grade-ir-estimate ir-estimate-fails
+
+grade-signoff: grade-gds grade-handoff
+	status=0; \
+	for variant in $(GRADE_VARIANTS); do \
+	  signoff run $(GRADE_CONFIG) -D variant=$$variant || status=1; \
+	done; \
+	$(MAKE) $(grade_checks) || status=1; \
+	exit $$status
+
+grade-release:
+	status=0; \
+	for variant in $(GRADE_VARIANTS); do \
+	  signoff run $(GRADE_CONFIG) -D variant=$$variant --release --out build/signoff_release/grade_1250_$$variant \
+	    || status=1; \
 	done; \
 	exit $$status
 
