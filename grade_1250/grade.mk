@@ -112,6 +112,14 @@ grade_spare_env = VARIANT=$* FLOW_BUILD=$(GRADE_DIR)/$* FLOW_NETLIST=$(GRADE_FLO
   FLOW_KEEP_LOGIC=$(PNR_KEEP_LOGIC) SPARE_START=$(GRADE_FLOW_DIR)/$*/9_eco.odb SPARE_POOL=$(SPARE_POOL) \
   SPARE_SPANS=$(GRADE_DIR)/$*/routed_spans.tcl $(GRADE_FLOW_SETTINGS)
 
+# The spare list of the hand-off carries each spare's state, as release 1.3's does; the grade uses none.
+define grade_spare_list
+	mv $(1)/spares.txt $(1)/spares_placed.txt
+	awk 'BEGIN {print "# name master cluster x_um y_um orientation tie_net state (the grade uses no spare)"} \
+	  !/^#/ && NF == 7 {print $$0, "free"; next} !/^#/ && NF {bad = 1} END {exit bad}' \
+	  $(1)/spares_placed.txt > $(1)/spares.txt || (rm -f $(1)/spares.txt; exit 1)
+endef
+
 define grade_spare_stamps
 grade_spares_$(1)_spans_INPUTS = eco/1_2/routed_rows.py $(GRADE_FLOW_DIR)/$(1)/final.def
 grade_spares_$(1)_layout_INPUTS = eco/1_2/spares.tcl eco/1_2/compare_wires.py $(SPARE_POOL) \
@@ -144,6 +152,7 @@ $(GRADE_DIR)/%/9_eco.odb: $(STAMPS)/grade_spares_%_layout.sum
 	grep "^spares:" $(GRADE_DIR)/$*/spares.log
 	python3 eco/1_2/compare_wires.py $(GRADE_FLOW_DIR)/$*/final.def $(GRADE_DIR)/$*/final.def spare_ \
 	  | tee $(GRADE_DIR)/$*/wires.txt || (rm -f $@; exit 1)
+	$(call grade_spare_list,$(GRADE_DIR)/$*)
 	cp $(firstword $(wildcard $(GRADE_FLOW_DIR)/$*/scan_chains.txt) $(GRADE_FLOW_DIR)/base/scan_chains.txt) \
 	  $(GRADE_DIR)/$*/scan_chains.txt
 
