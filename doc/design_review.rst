@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it
 and worked concrete cases through it (R1 to R10). A second review of the plan
-added two cases on the clock crossing (S1 and S2), and faults found later in
-the work are listed as F1 to F4. Each row gives the failing case, its
+added two cases on the clock crossing (S1 and S2), faults found later in
+the work are listed as F1 to F4, and the review of the plan for the 1.25 GHz
+grade gave G1 to G5. Each row gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers
 it.
 
@@ -145,3 +146,52 @@ Findings
      - The merge stops reading as soon as the write is seen, before the
        flush.
      - Bench runs ``test=enable`` and ``test=axi_reset``.
+   * - G1
+     - Release 1.3 base stands at 60.9% of the utilization check's 60% plus
+       one point. A tighter synthesis aim at 800 ps, the spare pool and more
+       hold buffers would put the grade's base outline over 61%.
+     - high
+     - Synthesis aims at 720 ps, 1.0's absolute aim, and the flow no longer
+       chases scan_en's functional setup, so the grade's base layout uses
+       less area than 1.3's. Utilization is reported in every closure run, and
+       the pool would give way first.
+     - Closure runs in ``runs/grade_1250.rst``; ``make grade-checks``
+       (utilization of both grade layouts, pool included).
+   * - G2
+     - A grade that changes the shared synthesis aim, the 1.1 RTL or the
+       flow's defaults moves the 1.0 to 1.3 netlists and layouts, and the 1.3
+       edit list misses its nets.
+     - high
+     - The grade's settings are variables of its own in
+       ``grade_1250/grade.mk``, with 1.0's values as the flow's defaults; the
+       grade has no RTL change, and its design file names its sources.
+     - ``make layout-sums-check`` (in make signoff and CI) against the sums of
+       a build of a4e0cf4, and its failing case.
+   * - G3
+     - REVISION was described as the layout's release, so a second grade
+       would read 0x13 against its own interface or fail the locked bench.
+     - medium
+     - REVISION names the function's release; both grades read 0x13 and keep
+       every port's cycle behaviour.
+     - ``make grade-lockstep`` (1.3 RTL and the grade's RTL side by side on the
+       bench's twelve runs) and ``make grade-lockstep-fails`` (a copy with one
+       cycle of extra latency fails).
+   * - G4
+     - At 800 ps the register files draw 851/800 of the locked power, which
+       sign-off's figures do not show, and a chip grid sized for 1.3's share
+       could end over 3%.
+     - medium
+     - The integration notes give the grade's drop per rail and outline and
+       what it leaves the chip, beside an own estimate with the register-file
+       powers scaled by 851/800.
+     - Sign-off's IR check on both grade layouts; ``make grade-ir-estimate``.
+   * - G5
+     - Timing models written with the SDC's driving cell understate input
+       hold at the chip, and a release defined as every layout passing has
+       no answer for a grade that misses 800 ps.
+     - medium
+     - The models are written without a driving cell, as in 1.3, and a grade
+       that misses is neither handed off nor released.
+     - The hand-off's model read-back and its damaged case with a driving
+       cell (``make handoff-fails``); the README's status section.
+

@@ -209,8 +209,11 @@ the routed netlist. They
 set the port budgets with reference to a register clock pin near the mean
 arrival, since the tree is built, and they drive every input with BUFx4 from
 the slow library. The timing models are written from a copy of the
-functional constraints without that driving cell, because the model would
-count it into every arc from a port. The corners are SS at 0.63 V and
+constraints without that driving cell, so that the chip's own drivers are
+not counted twice at the ports. The Liberty read-back holds each
+input's setup and hold entries at zero transition to flat timing of the
+handed netlist and SPEF without driving cells, within 1 ps, so a model that
+counted them fails (``make handoff-fails``). The corners are SS at 0.63 V and
 100 C, TT at 0.70 V and 25 C, and FF at 0.77 V and 0 C.
 
 The register files (fakeregfile_128x64, fakeregfile_64x64 and
@@ -237,7 +240,9 @@ LEF                         OpenROAD with the technology LEF: outline, ports and
                             supply pins, and each edge's pins in the order of its pin file
 Liberty, each corner        the timer: pins and directions against the LEF, a clock arc to
                             every output, and a setup check on every input that drives a
-                            cell; then the clock-to-output falls from SS to TT to FF
+                            cell; each input's setup and hold at zero transition within
+                            1 ps of flat timing without driving cells; then the
+                            clock-to-output falls from SS to TT to FF
 netlist                     OpenROAD, linked with the platform's cell and macro views at SS,
                             with no unresolved cell and the database's cell count
 SPEF                        the timer on the linked netlist: every net with a driver and a
@@ -375,7 +380,7 @@ Release 1.3 adds two register fields by a change of metal alone on the
 routed release 1.2 layouts of both outlines (see :doc:`interface`, "Changes
 from release 1.2"). Software can clear every decoder's MARGIN in one core
 cycle by writing CONTROL with bit 1 set, so that all decoders measure their
-spread over the same interval, and can read the layout's release in
+spread over the same interval, and can read the function's release in
 ID[23:16] (0x13). A write to CONTROL keeps ENABLE in bit 0 as before, so a
 driver for release 1.2 that writes bit 1 as 0 sees no change.
 
@@ -399,3 +404,86 @@ timing models                         written again from the 1.3 layouts
 
 Test programs keep the release 1.2 chain table. The edits are in
 ``eco/1_3/edits.txt`` and the record of the change in ``runs/eco_1_3.rst``.
+
+Release 1.4: the 1.25 GHz grade
+-------------------------------
+
+Release 1.4 adds a second speed grade of the release 1.3 function, for the
+chip's faster bin: core_clk at 800 ps (1.25 GHz, 2.5 GBd per pair) and
+axi_clk, divided by two from it, at 1600 ps. The 1.175 GHz layouts of
+release 1.3 stay as released, so the block comes in two grades of the same
+function, each in both outlines. The grade is synthesized and laid out
+again from the 1.3 RTL, and every port behaves cycle for cycle as in
+release 1.3. Both grades read 0x13 in REVISION, which names the function,
+so software tells them apart by the chip's own identification.
+
+===================================== ==========================================
+item                                  1.25 GHz grade against release 1.3
+===================================== ==========================================
+clocks                                core_clk 800 ps, axi_clk 1600 ps, the
+                                      same 20 ps pin skew and 50% duty cycle
+port budgets                          unchanged in ps (eq 340 in, pcs 425 out,
+                                      AXI 850), so a larger share of the
+                                      period
+ports, pin order and pin shapes       unchanged, on both outlines
+outline, rows, supply grid, bumps     unchanged
+register files                        the same 24, in the same places
+register map, reset, flush            unchanged, REVISION reads 0x13
+cells and wires                       a new synthesis and layout (50,460
+                                      synthesized cells, 59,077 placed on
+                                      base)
+scan chains and chain table           new, from the grade's own placement
+spare pool                            the 1.2 pool, placed by the same stage
+timing models                         written from the grade's layouts at
+                                      800/1600 ps, without a driving cell
+sign-off configuration                ``signoff/grade_1250.toml``
+===================================== ==========================================
+
+The hand-off of the grade stands beside that of release 1.3, in
+``build/handoff/grade_1250/VARIANT/``, with the same views. A chip that
+takes the grade uses its timing models, netlist, SPEF, SDC and chain table,
+since cell and net names differ from release 1.3's; pins, LEF abstract and
+outline are interchangeable.
+
+The grade's chains, stitched by location in its base layout and kept by the
+revised one:
+
+====== ========== ======= ========================
+chain  clock      flops   scan_out against scan_in
+====== ========== ======= ========================
+0      core_clk   1369    inverted
+1      core_clk   1370    true
+2      core_clk   1369    inverted
+3      core_clk   1370    true
+4      core_clk   1369    inverted
+5      core_clk   1370    true
+6      core_clk   1369    inverted
+7      axi_clk    107     inverted
+====== ========== ======= ========================
+
+At 800 ps the block draws more: switching and the register files' clock
+energy rise with the clock. Sign-off's workload power of the grade is
+237 mW on base, against 226 mW for release 1.3, but its register-file
+figures are the specification's 1.175 GHz ones. The project's own estimate
+(``make grade-ir-estimate``) scales the register files' specified power by
+851/800 as well, and reads a little higher than sign-off on release 1.3
+(2.20% against 2.09% on base VSS), so it is the bound that the chip's grid
+should be sized for. The drop of the block from its feed points, and what
+it leaves the chip of the 3% on the worse rail:
+
+========= ====== ================ ================ ==================
+outline   rail   sign-off, grade  own, scaled      left to the chip
+========= ====== ================ ================ ==================
+base      VDD    2.09% (14.6 mV)  2.17% (15.2 mV)  0.83% (5.8 mV)
+base      VSS    2.20% (15.4 mV)  2.34% (16.4 mV)  0.66% (4.6 mV)
+revised   VDD    2.14% (15.0 mV)  2.25% (15.8 mV)  0.75% (5.2 mV)
+revised   VSS    2.09% (14.6 mV)  2.27% (15.9 mV)  0.73% (5.1 mV)
+========= ====== ================ ================ ==================
+
+The last column is 3% less the larger of the two figures. A chip grid
+sized for release 1.3's share, 0.91% of the supply on base, does not cover
+the grade: with the grade's own estimate the chip may drop only 0.66% on
+base and 0.73% on revised, on the worse rail, against 0.91% and 0.97% for
+release 1.3. The figures are estimates, since 203 of the 237 mW come from
+the register files, whose views are typical only.
+

@@ -25,3 +25,8 @@ rehearsal_1_2,base,216.000 x 108.000,49739,metal_eco,7.3,0,12.4,4,0,13666,60.9,t
 eco_1_3_trial,base,216.000 x 108.000,49729,metal_eco,7.3,0,12.4,-,0,13666,60.9,"the 1.3 edits by hand before the bench was updated: sign-off's layout checks, equiv and the wrong-net fault passed, the bench, still release 1.2's, failed on the ID read"
 eco_1_3,base,216.000 x 108.000,49729,metal_eco,7.3,0,12.4,-,0,13666,60.9,MARGIN_CLEAR and REVISION from 19 spares of b1 and d1r0: 37 nets rerouted and no other changed; SIGNOFF PASS
 eco_1_3,revised,216.000 x 98.400,49729,metal_eco,27.0,0,12.7,-,0,13417,65.8,the same 139 edits: 37 nets rerouted and net963 moved by the router's repair; SIGNOFF PASS
+grade_1250_start,base,216.000 x 108.000,49729,1.3 layout,-41.0,-7262.0,12.4,-,0,13666,60.9,"release 1.3's routed layout timed at 800/1600 ps: ACS loop, re-slice, traceback and monitor short; sign-off reads -33.2 ps"
+grade_1250_start,revised,216.000 x 98.400,49729,1.3 layout,-24.0,-900.7,12.7,-,0,13417,65.8,release 1.3's routed layout timed at 800/1600 ps
+grade_1250_run1,base,216.000 x 108.000,51763,6_groute,-45.4,-1211.8,15.0,2,-,13829,61.1,"synthesis at 680 ps with 1.0's flow: repair chased scan_en's functional setup into the clock gates; area over budget; stopped at global route"
+grade_1250_run2,base,216.000 x 108.000,50460,9_eco,12.0,0,12.1,1,0,13491,59.6,"scan_en's setup left to the shift mode, synthesis at 720 ps: met 800 ps; pool placed; SIGNOFF PASS (+22.0 ps)"
+grade_1250_run2,revised,216.000 x 98.400,50460,9_eco,10.5,0,11.8,3,0,13543,65.9,"the base grade's closed netlist laid out again: met 800 ps; pool placed; SIGNOFF PASS (+16.7 ps)"

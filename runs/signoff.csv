@@ -69,6 +69,34 @@ liskeard_vd-eco_1_3-revised,setup_slack_ns,0.032781
 liskeard_vd-eco_1_3-revised,synth_cells,49729
 liskeard_vd-eco_1_3-revised,timed_endpoints,43428
 liskeard_vd-eco_1_3-revised,wire_length_um,289480
+liskeard_vd-grade_1250-base,bench_symbols_per_cycle,2
+liskeard_vd-grade_1250-base,cell_area_um2,8438.1
+liskeard_vd-grade_1250-base,core_area_um2,22632.8
+liskeard_vd-grade_1250-base,die_area_um2,23328
+liskeard_vd-grade_1250-base,excepted_endpoints,12
+liskeard_vd-grade_1250-base,exceptions,8
+liskeard_vd-grade_1250-base,hold_slack_ns,0.012131
+liskeard_vd-grade_1250-base,max_delays_ns,0.8
+liskeard_vd-grade_1250-base,period_ns,0.8
+liskeard_vd-grade_1250-base,power_mw,237.157
+liskeard_vd-grade_1250-base,setup_slack_ns,0.022045
+liskeard_vd-grade_1250-base,synth_cells,50436
+liskeard_vd-grade_1250-base,timed_endpoints,43428
+liskeard_vd-grade_1250-base,wire_length_um,295223
+liskeard_vd-grade_1250-revised,bench_symbols_per_cycle,2
+liskeard_vd-grade_1250-revised,cell_area_um2,8496
+liskeard_vd-grade_1250-revised,core_area_um2,20554.3
+liskeard_vd-grade_1250-revised,die_area_um2,21254.4
+liskeard_vd-grade_1250-revised,excepted_endpoints,12
+liskeard_vd-grade_1250-revised,exceptions,8
+liskeard_vd-grade_1250-revised,hold_slack_ns,0.01251
+liskeard_vd-grade_1250-revised,max_delays_ns,0.8
+liskeard_vd-grade_1250-revised,period_ns,0.8
+liskeard_vd-grade_1250-revised,power_mw,237.765
+liskeard_vd-grade_1250-revised,setup_slack_ns,0.016717
+liskeard_vd-grade_1250-revised,synth_cells,50436
+liskeard_vd-grade_1250-revised,timed_endpoints,43428
+liskeard_vd-grade_1250-revised,wire_length_um,297915
 liskeard_vd-revised,bench_symbols_per_cycle,2
 liskeard_vd-revised,cell_area_um2,8411.06
 liskeard_vd-revised,core_area_um2,20554.3

@@ -7,7 +7,9 @@ pair), with eight block-parallel sliding-window Viterbi decoders, each with
 three register-file macros, and an AXI4-Lite register port on a synchronous
 half-rate clock. It is one flat level, liskeard_vd, in ASAP7, delivered in a
 base outline and a revised, shorter one for the grown crosstalk canceller to
-the south. Release 1.3, the current one, adds a clear of every decoder's
+the south. Release 1.4 adds a second speed grade of the same function, at
+800 ps (1.25 GHz), laid out again on both outlines beside the 1.175 GHz
+layouts. Release 1.3 adds a clear of every decoder's
 MARGIN in one core cycle and a revision field in ID, by a change of metal
 alone that rewires spare cells of the routed 1.2 layouts. Release 1.2 added
 that pool of spare cells, and release 1.1 removed the registers' read side
@@ -17,7 +19,8 @@ effects by an ECO on the routed release 1.0 layouts.
 
 ## Targets and results
 
-The figures below are those of release 1.3. They come from the whole
+The figures below are those of release 1.3 at 1.175 GHz; the 1.25 GHz
+grade's are in "Release 1.4" below. They come from the whole
 sign-off runs recorded in `runs/signoff.csv` (names
 liskeard_vd-eco_1_3-base and liskeard_vd-eco_1_3-revised), on layouts
 built by make from the tree of commit 56120ed (`runs/eco_1_3.rst`).
@@ -58,6 +61,69 @@ specified 2.5, 1.5 or 0.8 mW on top. The grid is sized for that figure
 (`runs/supply_grid.rst`), so the drop would be lower at the specified
 macro powers alone. The register files' timing and power views are typical
 only, so paths through them and their power are estimates.
+
+## Release 1.4: the 1.25 GHz grade
+
+Release 1.4 adds a second speed grade of the release 1.3 function for the
+chip's faster bin: core_clk at 800 ps (1.25 GHz, 2.5 GBd per pair) and
+axi_clk at 1600 ps. The 1.175 GHz layouts of release 1.3 stay as released
+and are built and signed off as before; the grade is a product of its own
+beside them (`doc/integration.rst`, "Release 1.4: the 1.25 GHz grade").
+
+The grade has the function of release 1.3 cycle for cycle: the same RTL,
+pins, outlines, register files, register map (REVISION reads 0x13, since it
+names the function) and throughput. It needed no RTL change, and `make
+grade-lockstep` runs release 1.3's RTL and the grade's side by side on the
+locked bench's twelve runs, comparing every output port before every clock
+edge; `make grade-lockstep-fails` shows that comparison failing on a copy
+whose pcs port is one core cycle late. The testbench and its model package
+are the locked ones, unchanged.
+
+It is synthesized and laid out again (`grade_1250/grade.mk`, design file
+`grade_1250/design.json`, constraints `constraints/grade_1250/`), with the
+flow's scripts and settings of its own whose defaults stay 1.0's. Timed at
+800 ps, the routed 1.3 layouts missed by 41 ps (base) and 24 ps (revised)
+in the flow's extraction (sign-off read -33.2 ps on base), in the ACS loop,
+the re-slice assembly, the traceback and the margin monitor. The first run,
+synthesis at 800 ps with 1.0's settings, missed by 45 ps at global route
+and used 61.1% of the base core before its pool: the flow times `scan_en`
+in the functional mode for hold repair, with the scan ports' 425 ps budget,
+and the repair chased the clock gates' enables, which sign-off holds at 0
+in that mode. The second run left that setup to the shift mode, where
+sign-off times it, and synthesized at 1.0's absolute aim (720 ps) to keep
+1.0's area; it met 800 ps on both outlines with 59.6% (base) and 65.9%
+(revised) utilization, the spare pool included. `runs/grade_1250.rst` has
+the starting point by path class, the plan, both runs, the final tables and
+paths, and the pictures.
+
+Signed off: both grade layouts, SIGNOFF PASS in whole runs with `--record`
+(`signoff/grade_1250.toml`, names liskeard_vd-grade_1250-base and
+-revised), the goals on period (0.800 and 1.600 ns), die area and
+throughput included, the revised grade's logic and pin order held to the
+base grade, and release 1.3's layout in the grade's place caught by
+sign-off's timing (a fault).
+
+| figure | 1.3 base | grade base | 1.3 revised | grade revised |
+|---|---|---|---|---|
+| period core / AXI | 851 / 1702 ps | 800 / 1600 ps | 851 / 1702 ps | 800 / 1600 ps |
+| setup, slow corner | +17.8 ps | +22.0 ps | +32.8 ps | +16.7 ps |
+| hold, fast corner | +12.3 ps | +12.1 ps | +12.1 ps | +12.5 ps |
+| utilization, pool included | 60.9% | 59.6% | 65.8% | 65.9% |
+| SLVT share of cells | 4.4% | 6.7% | 4.5% | 6.6% |
+| workload power (sign-off) | 226 mW | 237 mW | 225 mW | 238 mW |
+| cells placed (sign-off) | 62,322 | 59,077 | 58,790 | 59,697 |
+| hold buffers added by the flow | 7,215 | 5,265 | 5,166 | 5,641 |
+| static drop, worse rail (sign-off) | 2.09% | 2.20% | 2.03% | 2.14% |
+| static drop, own estimate, register files x 851/800 | 2.20% at 851 ps | 2.34% | 2.14% at 851 ps | 2.27% |
+| spare reach, all 14 functions | within 30 um before 1.3's edits | within 29.0 um | within 30 um before 1.3's edits | within 25.8 um |
+
+The figures of the grade come from the sign-off runs named above, on
+layouts built by make from the tree of commit eff7449; the 1.3 figures are
+those of release 1.3. The grade's chain table is new; pins and outline are
+1.3's (`scripts/compare_pins` against the 1.3 layouts of each outline).
+
+The release runs of 1.4, each product from a fresh clone, are recorded in
+`runs/release.rst`.
 
 ## Release 1.3
 
@@ -237,7 +303,47 @@ command (1.6d).
 
 ## Status
 
-Closed:
+Closed, the 1.25 GHz grade:
+
+- Both grade layouts pass every sign-off check in whole runs at 800/1600
+  ps, with the goals on period, die area and throughput, the revised
+  grade's logic and pin order held to the base grade, and release 1.3's
+  layout in the grade's place failing sign-off's timing (a fault).
+- The grade's RTL is release 1.3's; the lockstep test shows every output
+  port equal in every cycle on the bench's twelve runs, and fails on a
+  copy one cycle late. The locked bench passes unchanged at 800 ps, with the
+  coverage and mutant figures of release 1.3 (98.5% lines, 98.4% branches,
+  the same four survivors).
+- The grade's synthesized netlist and both layouts' netlists are proved
+  equal to its RTL, by sign-off and by the project's own equivalence runs.
+- The project's own checks pass on both grade layouts: the routed-layout
+  gate, floorplan and scan targets, scan shift through all eight chains
+  against the grade's chain table, the four-state run after reset,
+  utilization (59.6% and 65.9%, pool included), clock insertion and skew
+  of both trees at both corners, the SLVT share, the pins against each
+  other and against the 1.3 layouts, the path-class reports, the own IR
+  estimate and the hand-off read-backs.
+- The rebuilt 1.0 to 1.3 netlists and layouts equal a build of a4e0cf4 by
+  sum (`make layout-sums-check`, which fails on a changed sum), so the
+  grade's settings did not move release 1.3.
+
+Open and noted, the 1.25 GHz grade:
+
+- The flow times `scan_en` without its setup in the grade (a setup false
+  path in the flow's own constraints, not in the handed or signed-off
+  SDC); sign-off times that setup in the shift mode, at 10 ns.
+- The path-class reports use the flow's extraction, about 8 ps more
+  pessimistic than sign-off's on these layouts; the classes were not run
+  through sign-off's own timer.
+- Sign-off's IR figures use the specification's 1.175 GHz register-file
+  powers. The own estimate scales them by 851/800, reads 0.12 to 0.18
+  points higher and leaves the chip 0.66% (base) and 0.73% (revised); a
+  chip grid sized for 1.3's 0.91% does not cover the grade.
+- The grade's spare pool is placed but no change with it was rehearsed on
+  the grade.
+- The grade's chain table is new, so test programs need the grade's table.
+
+Closed, release 1.3:
 
 - Both 1.3 outlines pass every sign-off check in whole runs of the
   installed `signoff` command, the goals on each outline's die area and on
@@ -277,7 +383,7 @@ Closed:
 - A whole sign-off run of a metal-only change, which release 1.2 had not
   made, passed on both outlines.
 
-Open and noted:
+Open and noted, release 1.3 (carried):
 
 - With 19 spares used, eight functions (AO22, AOI21, AOI22, buffer,
   inverter, NAND2, XNOR2 and XOR2) are farther than the pool's 30 um target
@@ -364,21 +470,33 @@ it needs.
 | `make handoff` | the hand-off views of both outlines, each read back |
 | `make signoff` | every level from a clean checkout to GDS and the hand-off views, the 1.1 ECO, the spare pool and the 1.3 change included, then `signoff run` for both 1.3 outlines, the revised base-layer check and the own checks |
 | `make release` | `signoff run --release` for both 1.3 outlines, after `make signoff` |
+| `make layout-sums-check` | the 1.0 to 1.3 netlists and layouts against the sums of a build of a4e0cf4 (`runs/layout_sums_1_3.txt`) |
+| `make grade-synth`, `make grade-route`, `make grade-gds` | the 1.25 GHz grade's synthesis, flow through detailed routing, and both layouts with the spare pool to GDS |
+| `make grade-start`, `make grade-classes` | setup and hold by path class: the 1.3 layouts at 800 ps, and the grade's layouts |
+| `make grade-lockstep`, `make grade-lockstep-fails` | the grade's RTL beside release 1.3's on the bench's runs, and its failure on a late copy |
+| `make grade-ir-estimate`, `make ir-estimate-fails` | the own static IR estimate with the register files' power scaled by 851/800 |
+| `make grade-handoff` | the hand-off views of both grade layouts, each read back |
+| `make grade-signoff` | the grade from a clean checkout to GDS and its hand-off, `signoff run` for both grade layouts and the grade's own checks |
+| `make grade-release` | `signoff run --release` for both grade layouts, after `make grade-signoff` |
 | `.ci/run` | what CI runs on every landing |
 
 Every stage saves its database under `build/` and is redone only when the
 content of its inputs changes. The revised outline is laid out from the
 base's final netlist, so make builds the base first. The 1.0 layouts stand
 in `build/flow/`, the ECO'd ones in `build/eco/`, the 1.2 layouts with
-the spare pool in `build/spares/`, and the 1.3 layouts in
-`build/eco_1_3/`. `make layout-sums REFERENCE_BUILD=DIR` compares the
-netlists and layouts up to release 1.2 with those of another build, by sum
-(`runs/layout_sums_1_2.txt`). `make handoff` writes the hand-off views of
-each 1.3 outline to
+the spare pool in `build/spares/`, the 1.3 layouts in `build/eco_1_3/`,
+and the 1.25 GHz grade's flow stages in `build/grade_1250/flow/` with its
+final layouts, the pool placed, in `build/grade_1250/`. `make layout-sums
+REFERENCE_BUILD=DIR` compares the netlists and layouts up to release 1.3
+with those of another build, by sum, and writes
+`runs/layout_sums_1_3.txt`, which `make layout-sums-check` reads. `make
+handoff` writes the hand-off views of each 1.3 outline to
 `build/handoff/VARIANT/` (routed database and DEF, GDS, abstract LEF, SS, TT
 and FF Liberty, netlist, SPEF, an SDC for each mode, the chain table, pin
 orders, sign-off configuration, the spare list with its used marks and the sums of `rtl/` and `design.json`,
-listed in `views.sha256`). The constraints are in `constraints/`, the pin
+listed in `views.sha256`), and `make grade-handoff` those of the grade to
+`build/handoff/grade_1250/VARIANT/`, with the sums of the grade's sources.
+The constraints are in `constraints/`, the pin
 orders in `flow/pins/` and the sign-off configurations in `signoff/`.
 
 ## Where things are
@@ -389,8 +507,9 @@ orders in `flow/pins/` and the sign-off configurations in `signoff/`.
 | `rtl/` | the SystemVerilog RTL of release 1.3; one module per file |
 | `model/` | the reference model and the register-file simulation models |
 | `tb/`, `tests/` | the testbench, the size test, the decoder and register-port unit benches, scan shift and four-state runs, sign-off's fault inputs, test cases |
-| `constraints/` | SDC for the functional and scan shift modes |
+| `constraints/` | SDC for the functional and scan shift modes; `constraints/grade_1250/` for the 1.25 GHz grade |
 | `flow/` | the layout stages, pin orders, outlines and make rules |
+| `grade_1250/` | the 1.25 GHz grade's design file and make include (its settings) |
 | `eco/` | the 1.1 ECO (its RTL patch, the netlist patch, the ECO's layout stage and its make rules), the 1.2 spare pool and the metal-only stage, the 1.3 edit list and stage, and the sums and rules that give release 1.1's and 1.0's RTL |
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration, the locked limits and the per-outline feed points |
