@@ -178,11 +178,12 @@ release:
 
 # The 1.25 GHz grade, a product of its own beside release 1.3: its synthesis and both layouts to GDS, the
 # spare pool, the hand-off views, sign-off of both outlines and the grade's own checks. make signoff and make
-# release stay release 1.3's.
+# release stay release 1.3's. The 1.3 layouts are built too: sign-off's fault puts them in the grade's place,
+# and the pins are compared with them.
 grade_checks = grade-gate grade-checks grade-scan-sim grade-xprop grade-equivalence-final grade-lockstep \
   grade-lockstep-fails grade-start grade-classes grade-ir-estimate ir-estimate-fails
 
-grade-signoff: grade-gds grade-handoff
+grade-signoff: eco13-gds grade-gds grade-handoff
 	status=0; \
 	for variant in $(GRADE_VARIANTS); do \
 	  signoff run $(GRADE_CONFIG) -D variant=$$variant || status=1; \
