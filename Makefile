@@ -157,7 +157,7 @@ checks: check-slvt-fails release-1-0-rtl-fails release-1-1-rtl-fails spares-chec
 # every level from a clean checkout: the frozen 1.0 layouts, the 1.1 ECO on them, the spare pool, the 1.3
 # metal-only change to GDS, the hand-off views, then sign-off of both 1.3 outlines, the revised outline's base
 # layers, pins and outline against its 1.2 layout, and the own checks
-signoff: flow-final eco-synth eco-equivalence spares-gds eco13-synth eco13-gds handoff
+signoff: flow-final eco-synth eco-equivalence spares-gds eco13-synth eco13-gds handoff-1-3
 	status=0; \
 	for variant in $(FLOW_VARIANTS); do \
 	  signoff run $(SIGNOFF_CONFIG) -D variant=$$variant || status=1; \

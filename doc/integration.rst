@@ -162,8 +162,11 @@ last line for the chain's scan_out port.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of each outline into
-``build/handoff/base/`` and ``build/handoff/revised/``. Each view is read
+``make handoff`` writes the views of each outline of release 1.3 into
+``build/handoff/base/`` and ``build/handoff/revised/``, and those of the
+1.25 GHz grade into ``build/handoff/grade_1250/base/`` and
+``build/handoff/grade_1250/revised/`` (``make handoff-1-3`` and ``make
+grade-handoff`` write one of the two). Each view is read
 back once in a session of its own before ``views.sha256`` lists it, and a
 view that fails to read stops the build. ``make handoff-fails`` damages a
 copy of each base view and requires every read-back to fail on it.

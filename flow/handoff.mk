@@ -165,8 +165,10 @@ $(handoff_eco_1_3_views): $(handoff_eco_1_3_dir)/%/views.sha256: $(STAMPS)/hando
 $(handoff_grade_1250_views): $(handoff_grade_1250_dir)/%/views.sha256: $(STAMPS)/handoff_grade_1250_%.sum
 	$(handoff_views)
 
-.PHONY: handoff grade-handoff handoff-fails
-handoff: $(handoff_eco_1_3_views)
+# make handoff writes both products' views; make signoff and make grade-signoff each take their own
+.PHONY: handoff handoff-1-3 grade-handoff handoff-fails
+handoff: handoff-1-3 grade-handoff
+handoff-1-3: $(handoff_eco_1_3_views)
 grade-handoff: $(handoff_grade_1250_views)
 
 # each read-back must fail on a damaged copy of release 1.3's base view

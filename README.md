@@ -467,7 +467,7 @@ it needs.
 | `make metal-eco METAL_EDITS=FILE` | a metal-only change of a 1.2 layout (the rehearsal by default) |
 | `make rehearsal`, `make rehearsal-fails` | sign-off's base_layers check on the rehearsal, and on copies with a cell moved or added |
 | `make checks` | the project's own checks, each with the damaged input that must fail it |
-| `make handoff` | the hand-off views of both outlines, each read back |
+| `make handoff` | the hand-off views of both outlines of release 1.3 and of the grade, each read back (`make handoff-1-3` and `make grade-handoff` write one product's) |
 | `make signoff` | every level from a clean checkout to GDS and the hand-off views, the 1.1 ECO, the spare pool and the 1.3 change included, then `signoff run` for both 1.3 outlines, the revised base-layer check and the own checks |
 | `make release` | `signoff run --release` for both 1.3 outlines, after `make signoff` |
 | `make layout-sums-check` | the 1.0 to 1.3 netlists and layouts against the sums of a build of a4e0cf4 (`runs/layout_sums_1_3.txt`) |
