@@ -25,6 +25,8 @@ axi_clk period                                  1702 ps
 clock duty cycle                                50%
 =============================================== ==========
 
+The 1.25 GHz grade runs core_clk at 800 ps and axi_clk at 1600 ps, with
+the same skew and duty-cycle limits ("Release 1.4: the 1.25 GHz grade").
 The 20 ps pin skew is included in the setup and hold uncertainty of every
 path between the two clocks inside the block. A larger skew at the chip level
 is not covered by the block's sign-off.

@@ -12,8 +12,8 @@ Ports
 =============== ===== ====== ========== ==================================================
 port            dir   width  clock      function
 =============== ===== ====== ========== ==================================================
-core_clk        in    1                 core clock, 851 ps
-axi_clk         in    1                 register clock, 1702 ps, rising on alternate core edges
+core_clk        in    1                 core clock, 851 ps (800 ps in the 1.25 GHz grade)
+axi_clk         in    1                 register clock, 1702 ps (1600 ps), rising on alternate core edges
 core_rst_n      in    1      async      core reset, active low
 axi_rst_n       in    1      async      register reset, active low
 eq_valid        in    1      core_clk   eq_sample holds two symbols

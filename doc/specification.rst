@@ -5,8 +5,10 @@ liskeard-vd decodes the 4D 8-state trellis code of one port of a 25 Gb/s
 twisted-pair PHY in its low-latency mode. The equalizer delivers two 4D
 symbols per core cycle, each made of four pairs of 8-bit soft samples, and
 the block returns two decoded 11-bit symbols per cycle to the PCS. The core
-clock is 1.175 GHz (851 ps), so each pair carries 2.35 GBd. The block has no
-backpressure and sustains two symbols per cycle.
+clock is 1.175 GHz (851 ps), so each pair carries 2.35 GBd. A second speed
+grade of the same function runs at 1.25 GHz (800 ps, 2.5 GBd a pair); every
+rule below holds for both, and the clock periods are the only difference.
+The block has no backpressure and sustains two symbols per cycle.
 
 The decoder is a block-parallel sliding-window Viterbi decoder. The stream is
 cut into blocks, each block is decoded in its own window by one of DECODERS
@@ -376,8 +378,9 @@ changes what is seen at the ports or registers.
 Clocks and reset domains
 ------------------------
 
-core_clk (851 ps) clocks every unit but the AXI4-Lite port. axi_clk
-(1702 ps) is divided from core_clk outside the block, and its rising edges
+core_clk (851 ps, 800 ps in the 1.25 GHz grade) clocks every unit but the
+AXI4-Lite port. axi_clk (1702 ps, 1600 ps in the grade) is divided from
+core_clk outside the block, and its rising edges
 fall on alternate core_clk edges. The two clocks are timed together as one
 synchronous system, so no crossing between them needs a synchronizer. Values
 cross in registers: configuration bits are registered on core_clk beside the

@@ -144,11 +144,19 @@ missed by more than 1.3's clock gave up (51 ps), so the plan took the
 implementation means first, in this order, and kept RTL changes for a class
 that would stay short:
 
-- Vt mix. The SLVT share may reach 35% of cells and 1.3 used 4.4%. No class
-  gets a fixed quota: the synthesis keeps 1.0's leakage price and the
-  layout's sizing chooses the flavour cell by cell on the failing paths,
-  since SLVT, LVT and RVT masters share footprints. The budget for the
-  whole block is the limit, 35%.
+- Vt mix. The SLVT share may reach 35% of cells and 1.3 used 4.4%. The
+  synthesis keeps 1.0's leakage price and the layout's sizing chooses the
+  flavour cell by cell on the failing paths, since SLVT, LVT and RVT masters
+  share footprints. The budget by class, from the deficits above:
+
+  ========================================== ============================
+  class                                      SLVT budget
+  ========================================== ============================
+  ACS loop, re-slice, traceback, monitor     any stage of a failing path
+  ring read, macro pins                      the paths within 10 ps of it
+  ports, crossings, sample bus               none needed (67 ps or more)
+  the whole block                            35% of cells, the limit
+  ========================================== ============================
 - Synthesis aim within the area budget (G1). Base 1.3 used 60.9% of the
   base core against a bound of 61%, which leaves 23 um2; the pool takes
   75 um2 and may give way.
@@ -232,9 +240,25 @@ ECO stage (final)       12.0      0         12.1      62,501   59.3%
 with the spare pool                                   63,053   59.6%
 ======================= ========= ========= ========= ======== ============ ========
 
-At global route every class met (placement estimate): ACS loop +8.2 ps,
-re-slice +15.5, traceback +17.9, macro pins +25.3, the rest above 36 ps. The
-ECO stage found nothing to repair. SLVT: 6.8% of cells. The revised grade,
+At global route every class met (class report on the placement estimate):
+
+============================ ========== =============
+class                        base (ps)  revised (ps)
+============================ ========== =============
+core-AXI crossings           91.9       91.2
+input ports                  84.6       91.6
+output ports                 45.1       87.2
+traceback                    17.9       14.2
+ACS loop                     8.2        17.4
+re-slice assembly            15.5       21.0
+ring read, branch metrics    64.8       38.4
+sample bus across the band   73.9       25.3
+macro pins                   25.3       26.6
+other                        36.6       6.7
+============================ ========== =============
+
+No endpoint failed in any class. The ECO stage found nothing to repair on
+either outline. SLVT: 6.8% of cells on base. The revised grade,
 laid out from the base grade's closed netlist:
 
 ======================= ========= ========= ========= ======== ============ ========
@@ -376,7 +400,10 @@ err on the safe side.
      - 0
      - 0
 
-The power rises by 11 to 13 mW: the register files by 9.7 mW through their
+Setup at the typical and fast corners and hold at the slow and typical ones
+fall by the 51 ps of the period and the faster cells that the grade's paths
+took; hold at the fast corner, the binding one, stays at 12 ps. The power
+rises by 11 to 13 mW: the register files by 9.7 mW through their
 Liberty view at the faster clock, the cells by the rest. Sign-off's
 register-file figures are the specification's 1.175 GHz ones; the own
 estimate scales them by 851/800 and reads 0.12 to 0.18 points above
