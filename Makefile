@@ -34,7 +34,7 @@ $(STAMPS)/%.sum: FORCE
 # the RTL of releases 1.1 and 1.0, derived from rtl/
 include eco/releases.mk
 
-.PHONY: spread-bound scan-sim all lint bench function sizes synth synth-sizes equivalence early checks check-slvt check-slvt-layout check-slvt-fails signoff release grade-signoff grade-release ci clean-synth
+.PHONY: spread-bound scan-sim all lint bench function sizes synth synth-sizes equivalence early checks check-slvt check-slvt-layout check-slvt-fails signoff release signoff-1-3 release-1-3 grade-signoff grade-release ci clean-synth
 all: synth
 
 # lint
@@ -154,10 +154,10 @@ checks: check-slvt-fails release-1-0-rtl-fails release-1-1-rtl-fails spares-chec
   spares-checks-fail eco13-gate eco13-checks eco13-scan-sim eco13-xprop eco13-equivalence-final eco13-nets \
   eco13-checks-fail layout-sums-check layout-sums-check-fails
 
-# every level from a clean checkout: the frozen 1.0 layouts, the 1.1 ECO on them, the spare pool, the 1.3
+# release 1.3's product, every level from a clean checkout: the frozen 1.0 layouts, the 1.1 ECO on them, the spare pool, the 1.3
 # metal-only change to GDS, the hand-off views, then sign-off of both 1.3 outlines, the revised outline's base
 # layers, pins and outline against its 1.2 layout, and the own checks
-signoff: flow-final eco-synth eco-equivalence spares-gds eco13-synth eco13-gds handoff-1-3
+signoff-1-3: flow-final eco-synth eco-equivalence spares-gds eco13-synth eco13-gds handoff-1-3
 	status=0; \
 	for variant in $(FLOW_VARIANTS); do \
 	  signoff run $(SIGNOFF_CONFIG) -D variant=$$variant || status=1; \
@@ -168,8 +168,8 @@ signoff: flow-final eco-synth eco-equivalence spares-gds eco13-synth eco13-gds h
 	$(MAKE) checks || status=1; \
 	exit $$status
 
-# sign-off's release bars for each outline, on what make signoff built
-release:
+# sign-off's release bars for each 1.3 outline, on what make signoff-1-3 built
+release-1-3:
 	status=0; \
 	for variant in $(FLOW_VARIANTS); do \
 	  signoff run $(SIGNOFF_CONFIG) -D variant=$$variant --release --out build/signoff_release/$$variant || status=1; \
@@ -177,9 +177,8 @@ release:
 	exit $$status
 
 # The 1.25 GHz grade, a product of its own beside release 1.3: its synthesis and both layouts to GDS, the
-# spare pool, the hand-off views, sign-off of both outlines and the grade's own checks. make signoff and make
-# release stay release 1.3's. The 1.3 layouts are built too: sign-off's fault puts them in the grade's place,
-# and the pins are compared with them.
+# spare pool, the hand-off views, sign-off of both outlines and the grade's own checks. The 1.3 layouts are
+# built too: sign-off's fault puts them in the grade's place, and the pins are compared with them.
 grade_checks = grade-gate grade-checks grade-scan-sim grade-xprop grade-equivalence-final grade-lockstep \
   grade-lockstep-fails grade-start grade-classes grade-ir-estimate ir-estimate-fails
 
@@ -197,6 +196,20 @@ grade-release:
 	  signoff run $(GRADE_CONFIG) -D variant=$$variant --release --out build/signoff_release/grade_1250_$$variant \
 	    || status=1; \
 	done; \
+	exit $$status
+
+# Everything, both products: release 1.3's layouts and the grade's. Each part runs even if the other fails,
+# and make stops with a failure if either did.
+signoff:
+	status=0; \
+	$(MAKE) signoff-1-3 || status=1; \
+	$(MAKE) grade-signoff || status=1; \
+	exit $$status
+
+release:
+	status=0; \
+	$(MAKE) release-1-3 || status=1; \
+	$(MAKE) grade-release || status=1; \
 	exit $$status
 
 ci:

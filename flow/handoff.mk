@@ -165,7 +165,7 @@ $(handoff_eco_1_3_views): $(handoff_eco_1_3_dir)/%/views.sha256: $(STAMPS)/hando
 $(handoff_grade_1250_views): $(handoff_grade_1250_dir)/%/views.sha256: $(STAMPS)/handoff_grade_1250_%.sum
 	$(handoff_views)
 
-# make handoff writes both products' views; make signoff and make grade-signoff each take their own
+# make handoff writes both products' views; make signoff-1-3 and make grade-signoff each take their own
 .PHONY: handoff handoff-1-3 grade-handoff handoff-fails
 handoff: handoff-1-3 grade-handoff
 handoff-1-3: $(handoff_eco_1_3_views)
