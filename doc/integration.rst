@@ -218,7 +218,11 @@ constraints without that driving cell, so that the chip's own drivers are
 not counted twice at the ports. The Liberty read-back holds each
 input's setup and hold entries at zero transition to flat timing of the
 handed netlist and SPEF without driving cells, within 1 ps, so a model that
-counted them fails (``make handoff-fails``). The corners are SS at 0.63 V and
+counted them fails (``make handoff-fails``). Each corner's model is written
+in a session of its own with only that corner's libraries loaded, since with
+several loaded the fast model would take the slow corner's clock-to-output
+and hide hold misses at the chip; the corners read-back requires the
+clock-to-output to fall from SS to TT to FF. The corners are SS at 0.63 V and
 100 C, TT at 0.70 V and 25 C, and FF at 0.77 V and 0 C.
 
 The register files (fakeregfile_128x64, fakeregfile_64x64 and

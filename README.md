@@ -413,8 +413,10 @@ Open and noted, release 1.3 (carried):
   single clear, and the register-port unit bench that MARGIN_CLEAR selects
   every decoder in one command. The wrap of SYMBOL_COUNT at 2^32 is not
   reached in simulation.
-- The bench's twelve runs take 7.0 s of simulation against the 8 s that
-  design.json allows.
+- The bench's twelve runs took 3.6 to 4.8 s of simulation in the sign-off
+  runs of the 1.4 release clones, against the 8 s that design.json allows;
+  on the machine of release 1.3 they took 7.0 s. The figure follows the
+  machine and its load, and the margin to 8 s is not large.
 - The 1.1 patch leaves 25 cells with a tied input, as a netlist ECO does;
   they are proved equal to the RTL and pass sign-off's structure check.
 - The RTL keeps its assertion on the spread bound of 64, above the derived
@@ -468,8 +470,10 @@ it needs.
 | `make rehearsal`, `make rehearsal-fails` | sign-off's base_layers check on the rehearsal, and on copies with a cell moved or added |
 | `make checks` | the project's own checks, each with the damaged input that must fail it |
 | `make handoff` | the hand-off views of both outlines of release 1.3 and of the grade, each read back (`make handoff-1-3` and `make grade-handoff` write one product's) |
-| `make signoff` | every level from a clean checkout to GDS and the hand-off views, the 1.1 ECO, the spare pool and the 1.3 change included, then `signoff run` for both 1.3 outlines, the revised base-layer check and the own checks |
-| `make release` | `signoff run --release` for both 1.3 outlines, after `make signoff` |
+| `make signoff` | both products from a clean checkout: `make signoff-1-3`, then `make grade-signoff` |
+| `make release` | `signoff run --release` for both 1.3 outlines and both grade layouts (`make release-1-3`, then `make grade-release`), after `make signoff` |
+| `make signoff-1-3` | every level of release 1.3 from a clean checkout to GDS and the hand-off views, the 1.1 ECO, the spare pool and the 1.3 change included, then `signoff run` for both 1.3 outlines, the revised base-layer check and the own checks |
+| `make release-1-3` | `signoff run --release` for both 1.3 outlines, after `make signoff-1-3` |
 | `make layout-sums-check` | the 1.0 to 1.3 netlists and layouts against the sums of a build of a4e0cf4 (`runs/layout_sums_1_3.txt`) |
 | `make grade-synth`, `make grade-route`, `make grade-gds` | the 1.25 GHz grade's synthesis, flow through detailed routing, and both layouts with the spare pool to GDS |
 | `make grade-start`, `make grade-classes` | setup and hold by path class: the 1.3 layouts at 800 ps, and the grade's layouts |
