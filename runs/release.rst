@@ -5,6 +5,134 @@ Each release was built from a fresh clone of its commit with an empty build
 folder, a new link to a folder under /var/cache, and every router session
 ran at 8 threads, as ``tools/tools.mk`` pins it.
 
+Release 1.4
+-----------
+
+Release 1.4 adds the 1.25 GHz grade beside the unchanged release 1.3
+layouts. Its release commit is 91a9a44; the commits after it that carry
+this record change only documents.
+
+Everything from one clone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On a fresh clone of 91a9a44 with an empty build folder, ``make signoff``
+ran both products end to end in 157 minutes, under the three hours after
+which it would have been split: release 1.3's part (``make signoff-1-3``:
+the 1.1 and 1.0 RTL derived from ``rtl/`` and checked by sum, synthesis of
+the 1.0, 1.1 and 1.3 RTL, both 1.0 outlines to their ECO stage, the 1.1
+ECO, the spare pool, the 1.3 edits to GDS, the hand-off of both 1.3
+outlines, a whole ``signoff run`` of each 1.3 outline, the revised
+base-layer check and the own checks with ``make layout-sums-check``), then
+the grade's (``make grade-signoff``: the grade's synthesis, both grade
+layouts with the spare pool to GDS, their hand-off, a whole ``signoff
+run`` of each and the grade's own checks). A CI dry run shared the machine
+with its last five minutes. ``make release`` then ran ``signoff run
+--release`` for both 1.3 outlines and both grade layouts in 69
+minutes, the CI dry run below beside it for its first 46.
+
+``make signoff``::
+
+    SIGNOFF PASS liskeard_vd-eco_1_3-base: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS liskeard_vd-eco_1_3-revised: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PARTIAL liskeard_vd-eco_1_3_frozen-revised (not signed off): 6 passed; not run: ...
+    SIGNOFF PASS liskeard_vd-grade_1250-base: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS liskeard_vd-grade_1250-revised: 31 passed; not applicable: antenna, rebuilt, levels
+
+``make release``::
+
+    SIGNOFF PASS liskeard_vd-eco_1_3-base: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS liskeard_vd-eco_1_3-revised: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS liskeard_vd-grade_1250-base: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS liskeard_vd-grade_1250-revised: 31 passed; not applicable: antenna, rebuilt, levels
+
+In every one of these runs the faults check caught its faults and the
+record check (16 of 16 items) held the main figures to ``runs/signoff.csv``:
+release 1.3's outlines at setup +17.8 and +32.8 ps, the grade at +22.0
+(base) and +16.7 ps (revised), hold +12.1 and +12.5 ps.
+
+The PARTIAL line is the revised outline's base-layer check against its 1.2
+layout, which runs only the checks it names, as in release 1.3. The
+grade's synthesized netlist and both grade DEFs were byte for byte those
+of the product clone below, and the 1.0 to 1.3 netlists and DEFs equal
+the sums of the build of a4e0cf4 in both clones; the grade's GDS files
+differ only in the dates of their library and cell headers, and are equal
+with those zeroed.
+
+Each product from a clone of its own
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each product was first run from a fresh clone of its own, of commit
+2c9bda4, all three runs below sharing the machine (15 cores, 47 GB) from
+their start. In that commit ``make signoff`` and ``make release`` were
+release 1.3's alone, as ``make signoff-1-3`` and ``make release-1-3`` are
+now; commit 91a9a44 changes only the Makefile, so that ``make signoff``
+and ``make release`` run both products, one after the other.
+
+- Release 1.3's product: ``make signoff`` passed in 98 minutes (the 1.1
+  and 1.0 RTL derived and checked by sum, synthesis of the 1.0, 1.1 and 1.3
+  RTL, both 1.0 outlines to their ECO stage, the 1.1 ECO, the spare pool,
+  the 1.3 edits to GDS, the hand-off of both 1.3 outlines, a whole
+  ``signoff run`` of each 1.3 outline, the revised base-layer check and the
+  own checks, now with ``make layout-sums-check``), and ``make release`` in
+  52 minutes.
+- The grade: ``make grade-signoff`` passed in 83 minutes (the 1.3 layouts
+  that its fault and pin comparison read, the grade's synthesis, both grade
+  layouts with the pool to GDS, their hand-off, a whole ``signoff run`` of
+  each and the grade's own checks), and ``make grade-release`` in 54
+  minutes.
+
+Verdicts, release 1.3's product::
+
+    SIGNOFF PASS liskeard_vd-eco_1_3-base: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS liskeard_vd-eco_1_3-revised: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PARTIAL liskeard_vd-eco_1_3_frozen-revised (not signed off): 6 passed; not run: ...
+
+and in ``make release`` the first two again, with frozen, faults and
+record (16 of 16) passing in each.
+
+Verdicts, the grade, in ``make grade-signoff`` and again in ``make
+grade-release``::
+
+    SIGNOFF PASS liskeard_vd-grade_1250-base: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS liskeard_vd-grade_1250-revised: 31 passed; not applicable: antenna, rebuilt, levels
+
+The record check (16 of 16 items) held each run's main figures to the rows
+of ``runs/signoff.csv`` that the working build recorded, and the figures
+were the same to the last digit: the grade base at setup +22.0 ps and hold
++12.1 ps, the revised grade at +16.7 and +12.5, 237.2 and 237.8 mW, and
+release 1.3's outlines at their 1.3 figures. The faults check caught
+release 1.3's layout in the grade's place. ``make layout-sums-check``
+found the rebuilt 1.0 to 1.3 netlists and DEFs equal to the sums of the
+build of a4e0cf4, eleven files, and failed on the damaged table. From the
+logs::
+
+    release-1-1-rtl-fails: the check failed on every damaged copy
+    release-1-0-rtl-fails: the check failed on every damaged copy
+    spares-checks-fail: reach, the wire comparison and the metal-only stage failed on their bad inputs
+    eco13-checks-fail: the wire comparison and the spare list failed on their bad inputs
+    handoff-fails: every read-back failed on its damaged view
+    grade_1250 base handoff: 25 files in build/handoff/grade_1250/base/views.sha256
+    grade_1250 revised handoff: 25 files in build/handoff/grade_1250/revised/views.sha256
+    SCAN PASS: 8 chains
+    PASS the late pcs port fails the lockstep comparison
+    ir-estimate-fails: the estimate failed on each bad input
+
+CI
+~~
+
+``.ci/run`` ran on a fresh clone of commit 2c9bda4 with an empty HOME,
+beside the two product runs above, and gave 24 passed, 0 failed, in 54
+minutes, under the 90 that CI may take. Its grade
+steps took: the lockstep test 97 s, the grade's synthesis with its
+equivalence run 56 s, and the grade's flow of both outlines through
+detailed routing 648 s; the 1.0 flow took 444 s and the sign-off mutants
+197 s.
+
+A second dry run, on a fresh clone of 91a9a44 with an empty HOME, ran
+beside ``make release`` of the release clone and gave 24 passed, 0 failed,
+in 46 minutes: the lockstep test 57 s, the grade's synthesis with its
+equivalence run 35 s, the grade's flow 612 s, the 1.0 flow 532 s.
+
 Release 1.3
 -----------
 

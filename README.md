@@ -122,8 +122,12 @@ layouts built by make from the tree of commit eff7449; the 1.3 figures are
 those of release 1.3. The grade's chain table is new; pins and outline are
 1.3's (`scripts/compare_pins` against the 1.3 layouts of each outline).
 
-The release runs of 1.4, each product from a fresh clone, are recorded in
-`runs/release.rst`.
+Release 1.4 is commit 91a9a44. On a fresh clone of it with an empty build
+folder, `make signoff` built and signed off both products, release 1.3's
+layouts and the grade's, in 157 minutes, and `make release` passed for all
+four layouts in 69 minutes; the grade's figures above were reproduced to the
+last digit, and the grade's netlist and DEFs equalled those of a second
+clone. CI's dry run passed 24 steps in 46 minutes (`runs/release.rst`).
 
 ## Release 1.3
 
@@ -305,6 +309,9 @@ command (1.6d).
 
 Closed, the 1.25 GHz grade:
 
+- Release 1.4, commit 91a9a44: on a fresh clone, `make signoff` and `make
+  release` pass for both 1.3 outlines and both grade layouts, and CI's dry
+  run passes (`runs/release.rst`).
 - Both grade layouts pass every sign-off check in whole runs at 800/1600
   ps, with the goals on period, die area and throughput, the revised
   grade's logic and pin order held to the base grade, and release 1.3's
