@@ -1,0 +1,1 @@
+include = "signoff/power_base.toml"
