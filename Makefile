@@ -107,7 +107,9 @@ equivalence: build/equivalence/synth/passed
 -include eco/spares.mk
 -include eco/eco_1_3.mk
 -include grade_1250/grade.mk
+-include lowpower_1_5/lowpower.mk
 -include tests/lockstep/lockstep.mk
+-include tests/gating/gating.mk
 -include scripts/ir_estimate.mk
 -include tests/mutants/mutants.mk
 

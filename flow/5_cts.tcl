@@ -10,27 +10,33 @@ set block [ord::get_db_block]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# macro clock pins leave the tree builder, which would put them on a macro tree of their own
-set macro_clocks {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![string match *clk [[$iterm getMTerm] getName]]} continue
-    lappend pins $iterm
-    set root $net
-    $iterm disconnect
+# Release 1.5 gates each register file's clock pins by access (FLOW_MACRO_CLOCK_GATES=leaf): its stage
+# (flow/macro_clock_gates.tcl) takes the gates off their decoders' clocks here and feeds them from the
+# leaf level of the built tree below. Unset, the released handling of the pins stands.
+set macro_clock_gates [expr {[info exists ::env(FLOW_MACRO_CLOCK_GATES)] ? $::env(FLOW_MACRO_CLOCK_GATES) : ""}]
+if {$macro_clock_gates ne ""} {
+  source flow/macro_clock_gates.tcl
+  set macro_clocks [set_aside_macro_clock_gates $macro_clock_gates]
+} else {
+  # macro clock pins leave the tree builder, which would put them on a macro tree of their own
+  set macro_clocks {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![string match *clk [[$iterm getMTerm] getName]]} continue
+      lappend pins $iterm
+      set root $net
+      $iterm disconnect
+    }
+    lappend macro_clocks [list $inst $root $pins]
   }
-  lappend macro_clocks [list $inst $root $pins]
+  puts "clock: clock pins of [llength $macro_clocks] macros set aside"
 }
-puts "clock: clock pins of [llength $macro_clocks] macros set aside"
 
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
 
-# macro clock pins join the register tree of their own gated clock: a buffer of their own hangs
-# beside the nearest leaf buffer, on that buffer's input, so that the macro sees a register's
-# latency and its 25 fF pins load no register leaf
 proc tree_nets {net} {
   set nets [list $net]
   for {set index 0} {$index < [llength $nets]} {incr index} {
@@ -49,10 +55,9 @@ proc tree_nets {net} {
   return $nets
 }
 
-set index 0
-foreach entry $macro_clocks {
-  lassign $entry macro root pins
-  lassign [[lindex $pins 0] getAvgXY] found x y
+# the register leaf of a gated clock's tree nearest a point, and the net that feeds it: the leaf
+# buffer's input, or the root where the leaf is not a buffer
+proc leaf_feed {root x y} {
   set best_driver NULL
   set best_distance 1e12
   foreach net [tree_nets $root] {
@@ -78,22 +83,37 @@ foreach entry $macro_clocks {
   if {[string match BUF* [[$leaf getMaster] getName]]} {
     set feed [[$leaf findITerm A] getNet]
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] macro_clock_buffer_$index]
-  set net [odb::dbNet_create $block macro_clock_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  foreach pin $pins {
-    $pin connect $net
-  }
-  lassign [$leaf getLocation] leaf_x leaf_y
-  $buffer setLocation $leaf_x $leaf_y
-  $buffer setPlacementStatus PLACED
-  incr index
+  return [list $leaf $feed]
 }
-global_connect
-detailed_placement
-puts "clock: $index macros clocked from buffers beside register leaves"
+
+# macro clock pins join the register tree of their own gated clock: a buffer of their own hangs
+# beside the nearest leaf buffer, on that buffer's input, so that the macro sees a register's
+# latency and its 25 fF pins load no register leaf
+if {$macro_clock_gates ne ""} {
+  hang_macro_clock_gates $macro_clocks
+} else {
+  set index 0
+  foreach entry $macro_clocks {
+    lassign $entry macro root pins
+    lassign [[lindex $pins 0] getAvgXY] found x y
+    lassign [leaf_feed $root $x $y] leaf feed
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] macro_clock_buffer_$index]
+    set net [odb::dbNet_create $block macro_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    foreach pin $pins {
+      $pin connect $net
+    }
+    lassign [$leaf getLocation] leaf_x leaf_y
+    $buffer setLocation $leaf_x $leaf_y
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+  global_connect
+  detailed_placement
+  puts "clock: $index macros clocked from buffers beside register leaves"
+}
 
 # the clock tree is built: port budgets now count from the mean register arrival
 set ::clock_tree_built 1
