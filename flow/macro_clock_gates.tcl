@@ -51,6 +51,23 @@ proc set_aside_macro_clock_gates {mode} {
   return $gates
 }
 
+# Gates of the pins named MASTER/PIN in FLOW_MACRO_CLOCK_EARLY are fed one level above the leaf level.
+# The file's pin then sees the clock about one buffer earlier than the registers that launch its inputs,
+# which hold its 50 ps input hold with fewer hold buffers, at that cost on the pins' setup.
+set macro_clock_early_pins [expr {[info exists ::env(FLOW_MACRO_CLOCK_EARLY)] ? $::env(FLOW_MACRO_CLOCK_EARLY) : ""}]
+
+# the input net of the buffer that drives a net, or the net itself where no buffer drives it
+proc level_above {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm A] getNet]
+    }
+  }
+  return $net
+}
+
 proc hang_macro_clock_gates {gates} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::macro_clock_gate_master]
@@ -60,10 +77,16 @@ proc hang_macro_clock_gates {gates} {
   set dbu [$block getDbUnitsPerMicron]
   set halo [expr {round($::macro_halo_pin * $dbu)}]
   set index 0
+  set ::macro_clock_early_count 0
   foreach entry $gates {
     lassign $entry gate root pin
     lassign [$pin getAvgXY] found x y
     lassign [leaf_feed $root $x $y] leaf feed
+    set pin_name [[[$pin getInst] getMaster] getName]/[[$pin getMTerm] getName]
+    if {[lsearch -exact $::macro_clock_early_pins $pin_name] >= 0} {
+      set feed [level_above $feed]
+      incr ::macro_clock_early_count
+    }
     [$gate findITerm CLK] connect $feed
     if {[[$gate getMaster] getName] ne [$master getName]} {
       $gate swapMaster $master
@@ -82,5 +105,6 @@ proc hang_macro_clock_gates {gates} {
   }
   global_connect
   detailed_placement
+  puts "clock: $::macro_clock_early_count gates fed above the leaf level ($::macro_clock_early_pins)"
   puts "clock: $index register-file clock gates ($::macro_clock_gate_master) fed from the leaf level beside their files"
 }

@@ -16,9 +16,12 @@ LP15_CONFIG = signoff/lowpower_1_5.toml
 # clock-tree stage takes each register-file gate off its decoder's clock before the tree is built, and after
 # it feeds the gate from the leaf level of that tree and places it beside its file's clock pins
 # (FLOW_MACRO_CLOCK_GATES; unset, the stage hangs the pins on a buffer beside a register leaf, as released).
+# The ring files' write gates are fed one level higher (FLOW_MACRO_CLOCK_EARLY), so that their write data
+# from the distributor needs fewer hold buffers; the other files keep the leaf level, since the utilization
+# of each outline may fall by little more than a point.
 LP15_SYNTH_AIM = $(SYNTH_AIM)
 LP15_SYNTH_LEAK_PRICE = $(SYNTH_LEAK_PRICE)
-LP15_FLOW_SETTINGS = FLOW_MACRO_CLOCK_GATES=leaf
+LP15_FLOW_SETTINGS = FLOW_MACRO_CLOCK_GATES=leaf FLOW_MACRO_CLOCK_EARLY=fakeregfile_128x64/wclk
 
 # the 1.5 RTL: release 1.3's rtl/ with the 1.5 patch, in a copy
 lp15_rtl_INPUTS = $(RTL) $(LP15_PATCH)
@@ -197,7 +200,7 @@ $(LP15_DIR)/%/reach.txt: $(STAMPS)/lp15_%_reach.sum
 runs/lowpower_1_5_%.png: $(LP15_DIR)/%/layout.png
 	cp $< $@
 
-# slack by path class: the routed 1.3 layouts at 851 ps (the starting point) and the 1.5 own
+# slack by path class: the routed 1.3 layouts at 851 ps (the starting point) and the 1.5 layouts
 define lp15_classes
 	mkdir -p $(@D)
 	VARIANT=$(2) FLOW_BUILD=$(@D) FLOW_NETLIST=none FLOW_SDC=$(LP15_SDC) CLASS_DB=$(1) CLASS_SDC=$(LP15_SDC) \
@@ -283,17 +286,113 @@ lp15-fault-layout-1-3:
 	cp $(ECO13_DIR)/$(FAULT_VARIANT)/final.def $(ECO13_DIR)/$(FAULT_VARIANT)/final.gds $(ECO13_DIR)/$(FAULT_VARIANT)/final.v \
 	  $(LP15_DIR)/$(FAULT_VARIANT)/
 
-# the class reports of the run record, copied from the build that made them
-runs/lowpower_1_5/start_%.txt: $(LP15_DIR)/start/%.txt
+# The run record's reports, copied from the build that made them with a line that names their maker: the
+# class reports of the 1.3 and 1.5 layouts, the power and hold-buffer breakdowns of the 1.3 sign-off runs
+# (the starting point) and of the 1.5 ones, the gating test's duty table and the pictures.
+LP15_RECORD = runs/lowpower_1_5
+lp15_record_copy = mkdir -p $(@D) && { echo "# copied by 'make lp15-record' from $(1), written by $(2)"; cat $(1); } > $@
+$(LP15_RECORD)/start_%.txt: $(LP15_DIR)/start/%.txt
+	$(call lp15_record_copy,$<,scripts/path_classes.tcl)
+$(LP15_RECORD)/base_%.txt: $(LP15_DIR)/base/classes_%.txt
+	$(call lp15_record_copy,$<,scripts/path_classes.tcl)
+$(LP15_RECORD)/revised_%.txt: $(LP15_DIR)/revised/classes_%.txt
+	$(call lp15_record_copy,$<,scripts/path_classes.tcl)
+$(LP15_RECORD)/power_1_3_%.txt: build/power_breakdown/eco_1_3-%.txt
+	$(call lp15_record_copy,$<,scripts/power_breakdown.py)
+$(LP15_RECORD)/hold_1_3_%.txt: build/power_breakdown/hold_buffers-eco_1_3-%.txt
+	$(call lp15_record_copy,$<,scripts/hold_buffers.py)
+$(LP15_RECORD)/power_1_5_%.txt: $(LP15_DIR)/power/%.txt
+	$(call lp15_record_copy,$<,scripts/power_breakdown.py)
+$(LP15_RECORD)/hold_1_5_%.txt: $(LP15_DIR)/power/hold_%.txt
+	$(call lp15_record_copy,$<,scripts/hold_buffers.py)
+$(LP15_RECORD)/duty.txt: build/gating/duty.txt
+	$(call lp15_record_copy,$<,tests/gating/run)
+
+# the 1.3 breakdowns, from release 1.3's sign-off runs in this build
+build/power_breakdown/eco_1_3-%.txt: build/signoff/liskeard_vd-eco_1_3-%/report.json scripts/power_breakdown.py
 	mkdir -p $(@D)
-	cp $< $@
-runs/lowpower_1_5/base_%.txt: $(LP15_DIR)/base/classes_%.txt
+	python3 scripts/power_breakdown.py build/signoff/liskeard_vd-eco_1_3-$* build/eco_1_3/$*/final.def $(@:.txt=) \
+	  > $(@:.txt=.log) 2>&1 || (tail -5 $(@:.txt=.log); exit 1)
+build/power_breakdown/hold_buffers-eco_1_3-%.txt: build/eco_1_3/%/final.def scripts/hold_buffers.py
 	mkdir -p $(@D)
-	cp $< $@
-runs/lowpower_1_5/revised_%.txt: $(LP15_DIR)/revised/classes_%.txt
-	mkdir -p $(@D)
-	cp $< $@
+	python3 scripts/hold_buffers.py $< $(@:.txt=) > $(@:.txt=.log) 2>&1 || (tail -5 $(@:.txt=.log); exit 1)
 
 .PHONY: lp15-record
-lp15-record: $(foreach variant,$(LP15_VARIANTS),$(foreach side,setup hold,runs/lowpower_1_5/start_$(variant)_$(side).txt \
-  runs/lowpower_1_5/$(variant)_$(side).txt)) $(foreach variant,$(LP15_VARIANTS),runs/lowpower_1_5_$(variant).png)
+lp15-record: $(foreach variant,$(LP15_VARIANTS),$(foreach side,setup hold,$(LP15_RECORD)/start_$(variant)_$(side).txt \
+  $(LP15_RECORD)/$(variant)_$(side).txt) $(LP15_RECORD)/power_1_3_$(variant).txt $(LP15_RECORD)/hold_1_3_$(variant).txt \
+  $(LP15_RECORD)/power_1_5_$(variant).txt $(LP15_RECORD)/hold_1_5_$(variant).txt runs/lowpower_1_5_$(variant).png) \
+  $(LP15_RECORD)/duty.txt
+
+# The standard cells' share of sign-off's power (power_mw less macro_power_mw) of each 1.5 layout, held to
+# release 1.3's of the same outline. make lp15-cell-share-table writes the 1.3 figures from release 1.3's
+# sign-off reports; the table is committed.
+LP15_CELL_SHARE = runs/lowpower_1_5/cell_power_1_3.txt
+.PHONY: lp15-cell-share-table lp15-cell-share lp15-cell-share-fails
+lp15-cell-share-table:
+	mkdir -p $(dir $(LP15_CELL_SHARE))
+	{ echo "# generated by 'make lp15-cell-share-table' (scripts/cell_share.py) from release 1.3's sign-off reports"; \
+	  echo "# variant, run, power_mw, macro_power_mw, cell_power_mw"; \
+	  for variant in $(LP15_VARIANTS); do \
+	    python3 scripts/cell_share.py table build/signoff/liskeard_vd-eco_1_3-$$variant/report.json $$variant || exit 1; \
+	  done; } > $(LP15_CELL_SHARE).next
+	mv $(LP15_CELL_SHARE).next $(LP15_CELL_SHARE)
+	cat $(LP15_CELL_SHARE)
+
+lp15-cell-share:
+	status=0; \
+	for variant in $(LP15_VARIANTS); do \
+	  python3 scripts/cell_share.py check $(LP15_CELL_SHARE) build/signoff/liskeard_vd-lowpower_1_5-$$variant/report.json \
+	    $$variant || status=1; \
+	done; \
+	exit $$status
+
+# a table whose 1.3 base figure is 5 mW lower must fail the base layout
+lp15-cell-share-fails:
+	mkdir -p $(LP15_DIR)/cell_share_damaged
+	awk '$$1 == "base" {$$4 += 5; $$5 -= 5} {print}' $(LP15_CELL_SHARE) > $(LP15_DIR)/cell_share_damaged/table.txt
+	! python3 scripts/cell_share.py check $(LP15_DIR)/cell_share_damaged/table.txt \
+	  build/signoff/liskeard_vd-lowpower_1_5-base/report.json base > $(LP15_DIR)/cell_share_damaged/check.log
+	grep "^cell_share: FAIL liskeard_vd-lowpower_1_5-base: standard cells" $(LP15_DIR)/cell_share_damaged/check.log
+
+# sign-off's power of each 1.5 layout by part, unit and class, and its hold buffers by endpoint class
+.PHONY: lp15-breakdown lp15-breakdown-fails
+lp15-breakdown:
+	mkdir -p $(LP15_DIR)/power
+	for variant in $(LP15_VARIANTS); do \
+	  python3 scripts/power_breakdown.py build/signoff/liskeard_vd-lowpower_1_5-$$variant $(LP15_DIR)/$$variant/final.def \
+	    $(LP15_DIR)/power/$$variant > $(LP15_DIR)/power/$$variant.log 2>&1 || { tail -5 $(LP15_DIR)/power/$$variant.log; exit 1; }; \
+	  python3 scripts/hold_buffers.py $(LP15_DIR)/$$variant/final.def $(LP15_DIR)/power/hold_$$variant \
+	    > $(LP15_DIR)/power/hold_$$variant.log 2>&1 || { tail -5 $(LP15_DIR)/power/hold_$$variant.log; exit 1; }; \
+	  sed -n '/^power by class/,/^  total/p' $(LP15_DIR)/power/$$variant.txt | sed "s/^/$$variant /"; \
+	  head -8 $(LP15_DIR)/power/hold_$$variant.txt | sed "s/^/$$variant /"; \
+	done
+
+# the breakdown must fail on a sign-off run whose instance list is cut short
+lp15-breakdown-fails:
+	rm -rf $(LP15_DIR)/power_damaged
+	mkdir -p $(LP15_DIR)/power_damaged/run
+	cp -r build/signoff/liskeard_vd-lowpower_1_5-base/report.json build/signoff/liskeard_vd-lowpower_1_5-base/power \
+	  build/signoff/liskeard_vd-lowpower_1_5-base/activity $(LP15_DIR)/power_damaged/run/
+	head -n 1000 build/signoff/liskeard_vd-lowpower_1_5-base/power/instances.tsv \
+	  > $(LP15_DIR)/power_damaged/run/power/instances.tsv
+	! python3 scripts/power_breakdown.py $(LP15_DIR)/power_damaged/run $(LP15_DIR)/base/final.def \
+	  $(LP15_DIR)/power_damaged/out > $(LP15_DIR)/power_damaged/check.log 2>&1
+	grep "FAIL .*instances" $(LP15_DIR)/power_damaged/check.log
+
+# Sign-off takes no fault in its goals, so the power goal is shown failing here: release 1.3's routed layouts,
+# judged by a configuration of release 1.5 with its limits, must fail the goal on power_mw.
+.PHONY: lp15-goal-fails
+lp15-goal-fails: $(foreach variant,$(LP15_VARIANTS),$(ECO13_DIR)/$(variant)/final.def $(ECO13_DIR)/$(variant)/final.gds) \
+  $(LP15_SYNTH_DIR)/$(TOP).v
+	status=0; \
+	for variant in $(LP15_VARIANTS); do \
+	  out=$(LP15_DIR)/goal_fails/$$variant; \
+	  signoff run signoff/lowpower_1_5_on_1_3.toml -D variant=$$variant --only power,goals --out $$out \
+	    > $(LP15_DIR)/goal_fails_$$variant.log 2>&1; \
+	  if python3 scripts/report_item.py $$out/report.json goals power_mw fail > $$out.verdict; then \
+	    echo "PASS $$variant: release 1.3's layout fails the power goal ($$(cat $$out.verdict))"; \
+	  else \
+	    echo "FAIL $$variant: release 1.3's layout did not fail the power goal ($$(cat $$out.verdict))"; status=1; \
+	  fi; \
+	done; \
+	exit $$status

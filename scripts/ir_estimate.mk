@@ -18,7 +18,7 @@ IR_GRADE_SCALE := $(shell awk 'BEGIN {print $(call ir_period,constraints/func.sd
 ir_estimate = mkdir -p $(dir $(5)) && IR_DB=$(1) IR_SDC=$(2) IR_SOURCES=$(3) IR_MACRO_SCALE=$(4) IR_OUT=$(5) \
   $(IR_RUN) scripts/ir_estimate.tcl > $(5:.txt=.log) 2>&1 || (rm -f $(5); tail -30 $(5:.txt=.log); exit 1)
 
-.PHONY: ir-estimate-1-3 ir-estimate-1-3-grade grade-ir-estimate ir-estimate-fails
+.PHONY: ir-estimate-1-3 ir-estimate-1-3-grade grade-ir-estimate lp15-ir-estimate ir-estimate-fails
 
 # release 1.3 at its own clock
 $(IR_DIR)/1_3_%.txt: build/eco_1_3/%/9_eco.odb constraints/func.sdc build/flow/%/power_sources.toml $(IR_INPUTS)
@@ -34,6 +34,14 @@ $(IR_DIR)/grade_1250_%.txt: build/grade_1250/%/9_eco.odb $(IR_GRADE_SDC) build/g
 	tail -8 $@
 
 grade-ir-estimate: $(foreach variant,$(IR_VARIANTS),$(IR_DIR)/grade_1250_$(variant).txt)
+
+# release 1.5's layouts at their own clock
+$(IR_DIR)/lowpower_1_5_%.txt: build/lowpower_1_5/%/9_eco.odb constraints/func.sdc \
+  build/lowpower_1_5/flow/%/power_sources.toml $(IR_INPUTS)
+	$(call ir_estimate,$<,constraints/func.sdc,build/lowpower_1_5/flow/$*/power_sources.toml,1.0,$@)
+	tail -8 $@
+
+lp15-ir-estimate: $(foreach variant,$(IR_VARIANTS),$(IR_DIR)/lowpower_1_5_$(variant).txt)
 
 # the 1.3 layouts at the grade's clock, while the grade has no layouts of its own
 $(IR_DIR)/1_3_at_grade_%.txt: build/eco_1_3/%/9_eco.odb $(IR_GRADE_SDC) build/flow/%/power_sources.toml $(IR_INPUTS)
