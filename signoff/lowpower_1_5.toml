@@ -13,10 +13,11 @@ synth = "build/lowpower_1_5/synth/liskeard_vd.v"
 def = "build/lowpower_1_5/$variant/final.def"
 gds = "build/lowpower_1_5/$variant/final.gds"
 
-# release 1.3's routed layout of the same outline, whose register-file clocks run every cycle, in 1.5's place
-# must miss the power goal
+# Release 1.3's routed layout of the same outline, without the register-file gates, in 1.5's place. Sign-off
+# takes no fault in its goals or its record, so equivalence with the 1.5 synthesized netlist catches it, at
+# the 48 register-file clock pins; make lp15-goal-fails shows the power goal failing on the same layouts.
 [[fault]]
 name = "layout_of_1_3"
 build = "make lp15-fault-layout-1-3 FAULT_VARIANT=$variant"
 needs = ["build/eco_1_3/$variant/final.def", "build/eco_1_3/$variant/final.gds", "build/eco_1_3/$variant/final.v"]
-fails = "goals"
+fails = "equiv"
