@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and worked concrete cases through it (R1 to R10). A second review of the plan
 added two cases on the clock crossing (S1 and S2), faults found later in
-the work are listed as F1 to F4, and the review of the plan for the 1.25 GHz
-grade gave G1 to G5. Each row gives the failing case, its
+the work are listed as F1 to F4, the review of the plan for the 1.25 GHz
+grade gave G1 to G5, and the review of the plan for the power recovery of
+release 1.5 gave P1 to P5. Each row gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers
 it.
 
@@ -194,4 +195,64 @@ Findings
        that misses is neither handed off nor released.
      - The hand-off's model read-back and its damaged case with a driving
        cell (``make handoff-fails``); the README's status section.
-
+   * - P1
+     - The clock-tree stage takes each register-file clock pin's net as a root
+       and hangs both pins of a file on a buffer beside a register leaf below
+       it. Behind a gate the root has no register below it, so the stage
+       stops, and hanging the pins back on a leaf leaves the gates unloaded.
+     - high
+     - A 1.5 setting of the stage (``FLOW_MACRO_CLOCK_GATES=leaf``, in
+       ``flow/macro_clock_gates.tcl``) takes the gates off their decoders'
+       clocks while the tree is built, then feeds each from the leaf level
+       nearest its file, sizes it to ICGx5 for the 25 fF pin and places it
+       beside the file's clock pins. Unset, the stage is the released one.
+     - The 1.5 clock-tree stage on both outlines; ``make lp15-gate``;
+       sign-off's clocks and electrical checks on both 1.5 layouts; the 1.0
+       base tree rebuilt byte for byte by the changed stage; ``make
+       layout-sums-check`` and ``make grade-layout-sums-check``.
+   * - P2
+     - Gates written into ``rtl/`` would fail the 1.1 and 1.0 sums, the 1.3
+       equivalence and the grade's sums.
+     - high
+     - ``rtl/`` and ``design.json`` stay as 1.3 has them. The 1.5 RTL is
+       ``lowpower_1_5/rtl.patch``, applied by make to a copy named by
+       ``lowpower_1_5/design.json``; every 1.5 setting is a variable of its
+       own in ``lowpower_1_5/lowpower.mk``.
+     - ``make layout-sums-check`` against a build of a4e0cf4 and ``make
+       grade-layout-sums-check`` against a build of 91a9a44, in make signoff;
+       release 1.3's and the grade's sign-off in the same make signoff.
+   * - P3
+     - With only the block's limits included, a 1.5 layout whose gates never
+       close passes sign-off at 226 mW, and a comparison of the cells' share
+       against 35 mW would let the gates add 2 mW unseen.
+     - high
+     - ``signoff/lowpower_1_5.toml`` includes the locked power limit (at most
+       150 mW). Release 1.3's routed layout in 1.5's place is a sign-off
+       fault. The project holds the cells' share to release 1.3's of the same
+       outline (32.8 and 31.5 mW).
+     - The fault in both 1.5 sign-off runs, caught on the recorded power
+       (sign-off takes no fault in its goals); ``make lp15-cell-share`` and
+       ``make lp15-cell-share-fails``.
+   * - P4
+     - The utilization check fails more than a point from its target either
+       way, so recovering hold buffers can take the revised outline under 65%,
+       and the gates can take the base over 61%.
+     - medium
+     - Utilization stands beside power and WNS in every closure run. Hold
+       buffers are recovered only at the ring files' write pins, whose gates
+       are fed one level above the leaf level, which keeps both outlines
+       within a point of their targets.
+     - Closure runs in ``runs/lowpower_1_5.rst``; ``make lp15-checks``
+       (utilization of both 1.5 layouts, pool included).
+   * - P5
+     - A decoder's traceback and re-slice run after its ACS and past the
+       next window's start, so busy never falls at eight decoders. A gate
+       keyed to the ACS schedule would stall the output, and one keyed to
+       busy never closes.
+     - medium
+     - No gate is keyed to the schedule or to busy. The register files are
+       gated by access, and the registers with a valid of their own were
+       weighed from the power breakdown and left ungated.
+     - ``make lp15-gating`` (each decoder's busy over the workload, low in 0
+       of 3,264 measured cycles, and every file's accesses);
+       ``make lp15-breakdown`` (power by unit).

@@ -375,6 +375,20 @@ that resets, clears and injections reach an idle decoder. A write to
 SYMBOL_COUNT reaches no decoder and does not open the gate. Gating never
 changes what is seen at the ports or registers.
 
+From release 1.5 each memory's write clock and read clock also pass gates of
+their own, inside the memory's wrapper, below the decoder's gate. The write
+gate opens in exactly the cycles with a write of that memory, and the read
+gate in exactly the cycles with a read, from the write and read enables that
+the wrapper already drives. A memory therefore sees a clock edge on a port
+only when that port is used. The gating is automatic and does not depend on
+CLOCK_GATE. Both gates open while scan_en is asserted, as the decoders' gates
+do. Since a memory writes and reads only on an edge with its enable
+asserted, the gates change no stored word and no read data, and every port
+of the block behaves cycle for cycle as in release 1.3. In the workload at
+eight decoders each decoder's ring is written in 36 and read in 48 cycles of
+every 96, its survivor memory written in 72 and read in 12, and its reverse
+memory written and read in 6 each.
+
 Clocks and reset domains
 ------------------------
 
