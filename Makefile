@@ -34,7 +34,7 @@ $(STAMPS)/%.sum: FORCE
 # the RTL of releases 1.1 and 1.0, derived from rtl/
 include eco/releases.mk
 
-.PHONY: spread-bound scan-sim all lint bench function sizes synth synth-sizes equivalence early checks check-slvt check-slvt-layout check-slvt-fails signoff release signoff-1-3 release-1-3 grade-signoff grade-release ci clean-synth
+.PHONY: spread-bound scan-sim all lint bench function sizes synth synth-sizes equivalence early checks check-slvt check-slvt-layout check-slvt-fails signoff release signoff-1-3 release-1-3 grade-signoff grade-release lp15-signoff lp15-release ci clean-synth
 all: synth
 
 # lint
@@ -182,7 +182,7 @@ release-1-3:
 # spare pool, the hand-off views, sign-off of both outlines and the grade's own checks. The 1.3 layouts are
 # built too: sign-off's fault puts them in the grade's place, and the pins are compared with them.
 grade_checks = grade-gate grade-checks grade-scan-sim grade-xprop grade-equivalence-final grade-lockstep \
-  grade-lockstep-fails grade-start grade-classes grade-ir-estimate ir-estimate-fails
+  grade-lockstep-fails grade-start grade-classes grade-ir-estimate ir-estimate-fails grade-layout-sums-check
 
 grade-signoff: eco13-gds grade-gds grade-handoff
 	status=0; \
@@ -200,18 +200,43 @@ grade-release:
 	done; \
 	exit $$status
 
-# Everything, both products: release 1.3's layouts and the grade's. Each part runs even if the other fails,
-# and make stops with a failure if either did.
+# Release 1.5, the power recovery of the 1.175 GHz product: its RTL copy, synthesis and both layouts to GDS,
+# the spare pool, the hand-off views, sign-off of both outlines and its own checks. The 1.3 layouts are built
+# too: sign-off's fault puts them in 1.5's place, and the pins are compared with them.
+lp15_checks = lp15-gate lp15-checks lp15-scan-sim lp15-xprop lp15-equivalence-final lp15-lockstep \
+  lp15-lockstep-fails lp15-gating lp15-gating-fails lp15-start lp15-classes lp15-ir-estimate lp15-cell-share \
+  lp15-cell-share-fails lp15-breakdown lp15-breakdown-fails lp15-macro-slew lp15-macro-slew-fails lp15-goal-fails
+
+lp15-signoff: eco13-gds lp15-gds lp15-handoff
+	status=0; \
+	for variant in $(LP15_VARIANTS); do \
+	  signoff run $(LP15_CONFIG) -D variant=$$variant || status=1; \
+	done; \
+	$(MAKE) $(lp15_checks) || status=1; \
+	exit $$status
+
+lp15-release:
+	status=0; \
+	for variant in $(LP15_VARIANTS); do \
+	  signoff run $(LP15_CONFIG) -D variant=$$variant --release --out build/signoff_release/lowpower_1_5_$$variant \
+	    || status=1; \
+	done; \
+	exit $$status
+
+# Everything, three products: release 1.3's layouts, the grade's and release 1.5's. Each part runs even if
+# another fails, and make stops with a failure if any did.
 signoff:
 	status=0; \
 	$(MAKE) signoff-1-3 || status=1; \
 	$(MAKE) grade-signoff || status=1; \
+	$(MAKE) lp15-signoff || status=1; \
 	exit $$status
 
 release:
 	status=0; \
 	$(MAKE) release-1-3 || status=1; \
 	$(MAKE) grade-release || status=1; \
+	$(MAKE) lp15-release || status=1; \
 	exit $$status
 
 ci:

@@ -396,3 +396,20 @@ lp15-goal-fails: $(foreach variant,$(LP15_VARIANTS),$(ECO13_DIR)/$(variant)/fina
 	  fi; \
 	done; \
 	exit $$status
+
+# Every register-file clock pin of each 1.5 layout within sign-off's 60 ps clock-pin slew at the typical corner,
+# which sign-off itself applies to register clock pins only; with a 40 ps limit the base layout must fail.
+.PHONY: lp15-macro-slew lp15-macro-slew-fails
+lp15-macro-slew: lp15
+	status=0; \
+	for variant in $(LP15_VARIANTS); do \
+	  $(call lp15_check_env,$$variant,) $(PNR_RUN) scripts/macro_clock_slew.tcl > $(LP15_DIR)/$$variant/macro_clock_slew.log 2>&1 \
+	    || status=1; \
+	  grep "^macro_clock_slew:" $(LP15_DIR)/$$variant/macro_clock_slew.log | sed "s/^/$$variant /"; \
+	done; \
+	exit $$status
+
+lp15-macro-slew-fails: lp15
+	! $(call lp15_check_env,base,) CHECK_SLEW_PS=40 $(PNR_RUN) scripts/macro_clock_slew.tcl \
+	  > $(LP15_DIR)/base/macro_clock_slew_fails.log 2>&1
+	grep "^macro_clock_slew: FAIL, .* over 40 ps at the typical corner" $(LP15_DIR)/base/macro_clock_slew_fails.log
