@@ -97,6 +97,36 @@ liskeard_vd-grade_1250-revised,setup_slack_ns,0.016717
 liskeard_vd-grade_1250-revised,synth_cells,50436
 liskeard_vd-grade_1250-revised,timed_endpoints,43428
 liskeard_vd-grade_1250-revised,wire_length_um,297915
+liskeard_vd-lowpower_1_5-base,bench_symbols_per_cycle,2
+liskeard_vd-lowpower_1_5-base,cell_area_um2,8395.76
+liskeard_vd-lowpower_1_5-base,cell_power_mw,30.5885
+liskeard_vd-lowpower_1_5-base,core_area_um2,22632.8
+liskeard_vd-lowpower_1_5-base,die_area_um2,23328
+liskeard_vd-lowpower_1_5-base,excepted_endpoints,8
+liskeard_vd-lowpower_1_5-base,exceptions,6
+liskeard_vd-lowpower_1_5-base,hold_slack_ns,0.013441
+liskeard_vd-lowpower_1_5-base,max_delays_ns,0.851
+liskeard_vd-lowpower_1_5-base,period_ns,0.851
+liskeard_vd-lowpower_1_5-base,power_mw,107.848
+liskeard_vd-lowpower_1_5-base,setup_slack_ns,0.028423
+liskeard_vd-lowpower_1_5-base,synth_cells,49715
+liskeard_vd-lowpower_1_5-base,timed_endpoints,43524
+liskeard_vd-lowpower_1_5-base,wire_length_um,290758
+liskeard_vd-lowpower_1_5-revised,bench_symbols_per_cycle,2
+liskeard_vd-lowpower_1_5-revised,cell_area_um2,8492.46
+liskeard_vd-lowpower_1_5-revised,cell_power_mw,31.0548
+liskeard_vd-lowpower_1_5-revised,core_area_um2,20554.3
+liskeard_vd-lowpower_1_5-revised,die_area_um2,21254.4
+liskeard_vd-lowpower_1_5-revised,excepted_endpoints,8
+liskeard_vd-lowpower_1_5-revised,exceptions,6
+liskeard_vd-lowpower_1_5-revised,hold_slack_ns,0.012605
+liskeard_vd-lowpower_1_5-revised,max_delays_ns,0.851
+liskeard_vd-lowpower_1_5-revised,period_ns,0.851
+liskeard_vd-lowpower_1_5-revised,power_mw,108.301
+liskeard_vd-lowpower_1_5-revised,setup_slack_ns,0.030153
+liskeard_vd-lowpower_1_5-revised,synth_cells,49715
+liskeard_vd-lowpower_1_5-revised,timed_endpoints,43524
+liskeard_vd-lowpower_1_5-revised,wire_length_um,286704
 liskeard_vd-revised,bench_symbols_per_cycle,2
 liskeard_vd-revised,cell_area_um2,8411.06
 liskeard_vd-revised,core_area_um2,20554.3
