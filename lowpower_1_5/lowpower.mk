@@ -290,7 +290,7 @@ lp15-fault-layout-1-3:
 # class reports of the 1.3 and 1.5 layouts, the power and hold-buffer breakdowns of the 1.3 sign-off runs
 # (the starting point) and of the 1.5 ones, the gating test's duty table and the pictures.
 LP15_RECORD = runs/lowpower_1_5
-lp15_record_copy = mkdir -p $(@D) && { echo "# copied by 'make lp15-record' from $(1), written by $(2)"; cat $(1); } > $@
+lp15_record_copy = mkdir -p $(@D) && { echo "\# copied by 'make lp15-record' from $(1), written by $(2)"; cat $(1); } > $@
 $(LP15_RECORD)/start_%.txt: $(LP15_DIR)/start/%.txt
 	$(call lp15_record_copy,$<,scripts/path_classes.tcl)
 $(LP15_RECORD)/base_%.txt: $(LP15_DIR)/base/classes_%.txt

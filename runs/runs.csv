@@ -30,3 +30,9 @@ grade_1250_start,revised,216.000 x 98.400,49729,1.3 layout,-24.0,-900.7,12.7,-,0
 grade_1250_run1,base,216.000 x 108.000,51763,6_groute,-45.4,-1211.8,15.0,2,-,13829,61.1,"synthesis at 680 ps with 1.0's flow: repair chased scan_en's functional setup into the clock gates; area over budget; stopped at global route"
 grade_1250_run2,base,216.000 x 108.000,50460,9_eco,12.0,0,12.1,1,0,13491,59.6,"scan_en's setup left to the shift mode, synthesis at 720 ps: met 800 ps; pool placed; SIGNOFF PASS (+22.0 ps)"
 grade_1250_run2,revised,216.000 x 98.400,50460,9_eco,10.5,0,11.8,3,0,13543,65.9,"the base grade's closed netlist laid out again: met 800 ps; pool placed; SIGNOFF PASS (+16.7 ps)"
+lowpower_1_5_run1,base,216.000 x 108.000,49715,9_eco,11.8,0,13.6,0,0,13595,60.6,"every register-file gate fed from the leaf level: whole sign-off run 108.5 mW (1.3: 226.2), setup +23.7 ps, 5,335 hold buffers"
+lowpower_1_5_run1,revised,216.000 x 98.400,49715,9_eco,29.9,0,11.7,0,0,-,66.5,"the base's closed netlist laid out again; not signed off, superseded by run 2"
+lowpower_1_5_wclk_all,base,216.000 x 108.000,49715,6_groute,14.3,0,15.0,0,-,-,58.7,"every write gate one level above the leaf: about 59.0% with the pool, at the band's lower edge; stopped at global route"
+lowpower_1_5_wclk_ring_survivor,base,216.000 x 108.000,49715,9_eco,14.5,0,12.0,0,0,-,59.0,"ring and survivor write gates one level up: 269 cells fewer than ring alone, 5 ps less setup; not taken"
+lowpower_1_5_run2,base,216.000 x 108.000,49715,9_eco,19.6,0,13.6,0,0,13333,59.4,"ring write gates one level up: 3,971 hold buffers; pool placed; SIGNOFF PASS 107.8 mW (+28.4 ps)"
+lowpower_1_5_run2,revised,216.000 x 98.400,49715,9_eco,20.1,0,14.1,0,0,13430,65.9,"the base's closed netlist laid out again; pool placed; SIGNOFF PASS 108.3 mW (+30.2 ps)"
