@@ -496,3 +496,93 @@ base and 0.73% on revised, on the worse rail, against 0.91% and 0.97% for
 release 1.3. The figures are estimates, since 203 of the 237 mW come from
 the register files, whose views are typical only.
 
+
+Release 1.5: power recovery at 1.175 GHz
+----------------------------------------
+
+Release 1.5 is the 1.175 GHz product with each register file's write and
+read clocks gated by access (specification, Clock gating). The function,
+the register map with REVISION 0x13, the pins, the outlines and the timing
+at 851/1702 ps are release 1.3's; the block was synthesized and laid out
+again, so cells, nets and the chain table are new. Release 1.3's layouts
+and the 1.25 GHz grade stay as released, and the grade keeps release 1.3's
+power.
+
+===================================== ==========================================
+item                                  release 1.5 against release 1.3
+===================================== ==========================================
+ports, pin order and pin shapes       unchanged, on both outlines
+outline, rows, supply grid, bumps     unchanged
+clocks, port budgets, timing          unchanged (851/1702 ps)
+register files                        the same 24, in the same places, each
+                                      port's clock behind a gate of its own
+register map, reset, flush            unchanged, REVISION reads 0x13
+clock gates                           64 (48 new, ICGx5 beside the files),
+                                      every test enable on scan_en
+cells and wires                       a new synthesis and layout (49,715
+                                      synthesized cells, 57,687 placed on
+                                      base)
+scan chains and chain table           new, from release 1.5's own placement
+spare pool                            the 1.2 pool, placed by the same stage
+timing models                         written from the 1.5 layouts, without a
+                                      driving cell
+sign-off configuration                ``signoff/lowpower_1_5.toml``
+===================================== ==========================================
+
+Sign-off's workload power at 851 ps, by class (mW):
+
+=============================== ========= ========= ========= =========
+class                           1.3 base  1.5 base  1.3 rev.  1.5 rev.
+=============================== ========= ========= ========= =========
+register files                  193.4     77.3      193.4     77.2
+clock tree with its gates       8.1       6.5       6.9       6.8
+flops                           15.4      15.3      15.4      15.4
+hold buffers                    1.4       0.7       1.1       0.8
+other logic                     8.0       8.1       8.1       8.1
+total                           226.2     107.8     224.9     108.3
+=============================== ========= ========= ========= =========
+
+The register files' power views are typical only and charge 1.345 pJ on
+every edge of rclk and wclk alike, whatever the access; the saving is this
+model's figure, and silicon memories that draw less on an idle edge would
+save less. Sign-off's figure also leaves out the 0.013 pJ per transition
+that the views give the address, data and mask pins, about 7.3 mW on this
+workload. The workload runs each file at three quarters of a full window's
+access rate, so a port at full rate draws about 15% more in the files
+(88.9 mW against 77.3 mW by the same views).
+
+The static drop of the block, and what it leaves the chip of the 3% on the
+worse rail:
+
+========= ====== ================ ================== ====================
+outline   rail   sign-off, 1.5    own, every edge    left to the chip
+========= ====== ================ ================== ====================
+base      VDD    0.73% (5.1 mV)   2.04% (14.3 mV)    2.27% or 0.96%
+base      VSS    0.77% (5.4 mV)   2.20% (15.4 mV)    2.23% or 0.80%
+revised   VDD    0.65% (4.5 mV)   2.12% (14.8 mV)    2.35% or 0.88%
+revised   VSS    0.68% (4.8 mV)   2.14% (15.0 mV)    2.32% or 0.86%
+========= ====== ================ ================== ====================
+
+The first figure of the last column counts on the gating, the second does
+not: the project's own estimate (``make lp15-ir-estimate``) charges every
+register-file clock edge, as release 1.3 draws. A chip grid sized for
+release 1.3 covers release 1.5 either way.
+
+An integrator takes release 1.5's timing models, netlist, SPEF, SDC and
+chain table from ``build/handoff/lowpower_1_5/VARIANT/``, since cell and net
+names differ from release 1.3's. Pins, LEF abstract, outline and timing
+budgets are interchangeable with release 1.3's. The chains, stitched by
+location in the base layout and kept by the revised one:
+
+====== ========== ======= ========================
+chain  clock      flops   scan_out against scan_in
+====== ========== ======= ========================
+0      core_clk   1369    inverted
+1      core_clk   1370    true
+2      core_clk   1369    inverted
+3      core_clk   1370    true
+4      core_clk   1369    inverted
+5      core_clk   1370    true
+6      core_clk   1369    inverted
+7      axi_clk    107     inverted
+====== ========== ======= ========================

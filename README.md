@@ -7,7 +7,10 @@ pair), with eight block-parallel sliding-window Viterbi decoders, each with
 three register-file macros, and an AXI4-Lite register port on a synchronous
 half-rate clock. It is one flat level, liskeard_vd, in ASAP7, delivered in a
 base outline and a revised, shorter one for the grown crosstalk canceller to
-the south. Release 1.4 adds a second speed grade of the same function, at
+the south. Release 1.5 gates each register file's clocks by access and lays
+the 1.175 GHz product out again on both outlines, taking its workload power
+from 226 mW to 108 mW with the function, pins and timing of release 1.3.
+Release 1.4 added a second speed grade of the same function, at
 800 ps (1.25 GHz), laid out again on both outlines beside the 1.175 GHz
 layouts. Release 1.3 adds a clear of every decoder's
 MARGIN in one core cycle and a revision field in ID, by a change of metal
@@ -61,6 +64,71 @@ specified 2.5, 1.5 or 0.8 mW on top. The grid is sized for that figure
 (`runs/supply_grid.rst`), so the drop would be lower at the specified
 macro powers alone. The register files' timing and power views are typical
 only, so paths through them and their power are estimates.
+
+## Release 1.5: power recovery at 1.175 GHz
+
+Release 1.5 is the 1.175 GHz product with each register file's write and
+read clocks gated by access: a gate in each file's wrapper opens only in a
+cycle with a write, another only in a cycle with a read, from the enables
+the wrapper already drives, with scan_en as the test enable
+(`doc/specification.rst`, Clock gating). Release 1.3's layouts and the
+1.25 GHz grade stay as released and are built and signed off as before;
+release 1.5 is a product of its own beside them (`doc/integration.rst`,
+"Release 1.5: power recovery at 1.175 GHz").
+
+The function is release 1.3's cycle for cycle at every port, REVISION
+included. `rtl/` and `design.json` stay as release 1.3 has them: the 1.5
+RTL is `lowpower_1_5/rtl.patch`, which make applies to a copy named by
+`lowpower_1_5/design.json`. `make lp15-lockstep` runs the 1.5 RTL beside
+the 1.3 RTL on the locked bench's twelve runs, comparing every output port
+in every cycle, and fails on a copy one cycle late. `make lp15-gating`
+holds each of the 48 register-file clock pins to an edge in exactly the
+cycles with an access of its port, on all twelve runs, and fails on a copy
+with one gate stuck open (which the bench itself passes) and on one with a
+gate stuck closed. The testbench and its model package are the locked ones.
+
+The product is synthesized and laid out again at 851 ps
+(`lowpower_1_5/lowpower.mk`). The clock-tree stage takes the 48 gates off
+their decoders' clocks while the tree is built, then feeds each from the
+leaf level of its decoder's tree and places it, sized to ICGx5, beside its
+file's clock pins (`flow/macro_clock_gates.tcl`); unset, the stage is the
+released one, and the rebuilt 1.0 to 1.3 layouts and the grade's equal
+their releases' builds by sum. Run 1 put every gate at the leaf level and
+took the base layout's workload power from 226.2 to 108.5 mW. Run 2 fed the
+ring files' write gates one level higher, so that the distributor's write
+data into the rings needs fewer hold buffers (3,971 on base against 7,210
+in release 1.3), at 33 ps of that path class's setup, within the two-sided
+utilization band. Gating the branch-metric pipelines by their valid was
+weighed at about 0.9 mW and not taken. `runs/lowpower_1_5.rst` has the
+starting point by part, unit and class, the files' duty, the prediction
+against the measurement, both runs and the tables of release 1.3 against
+release 1.5.
+
+Signed off: both 1.5 layouts, SIGNOFF PASS in whole runs with `--record`
+(`signoff/lowpower_1_5.toml`, names liskeard_vd-lowpower_1_5-base and
+-revised), with the goals on power (at most 150 mW), die area and
+throughput, the revised layout's logic and pin order held to the base 1.5
+layout, and release 1.3's layout in 1.5's place caught as a fault.
+
+| figure | 1.3 base | 1.5 base | 1.3 revised | 1.5 revised |
+|---|---|---|---|---|
+| workload power (sign-off) | 226.2 mW | 107.8 mW | 224.9 mW | 108.3 mW |
+| register files | 193.4 mW | 77.3 mW | 193.4 mW | 77.2 mW |
+| standard cells | 32.8 mW | 30.6 mW | 31.5 mW | 31.1 mW |
+| setup, slow corner | +17.8 ps | +28.4 ps | +32.8 ps | +30.2 ps |
+| hold, fast corner | +12.3 ps | +13.4 ps | +12.1 ps | +12.6 ps |
+| utilization, pool included | 60.9% | 59.4% | 65.8% | 65.9% |
+| hold buffers | 7,210 | 3,971 | 5,164 | 4,190 |
+| SLVT share of cells | 4.4% | 2.7% | 4.5% | 4.9% |
+| register-file clock pin slew, typical | n/a | 41.5 ps | n/a | 40.7 ps |
+| static drop, worse rail (sign-off) | 2.09% | 0.77% | 2.03% | 0.68% |
+| static drop, own estimate, every clock edge | 2.20% | 2.20% | 2.14% | 2.14% |
+| cells placed (sign-off) | 62,322 | 57,687 | 58,790 | 58,566 |
+
+The 1.5 figures come from the sign-off runs named above, on layouts built
+by make from the tree of commit 3f673ed; the 1.3 figures are those of
+release 1.3. The 1.5 chain table is new; pins and outline are 1.3's
+(`scripts/compare_pins` against the 1.3 layouts of each outline).
 
 ## Release 1.4: the 1.25 GHz grade
 
@@ -307,6 +375,71 @@ command (1.6d).
 
 ## Status
 
+Closed, release 1.5:
+
+- Both 1.5 layouts pass every sign-off check in whole runs at 851/1702 ps,
+  with the goals on power (107.8 and 108.3 mW, at most 150), die area and
+  throughput, the revised layout's logic and pin order held to the base 1.5
+  layout, and release 1.3's layout in 1.5's place caught by sign-off's
+  equivalence check (a fault).
+- The 1.5 RTL keeps every port's cycle behaviour: the lockstep test against
+  the 1.3 RTL passes the bench's twelve runs and fails on a late copy. The
+  gating test holds all 48 register-file clock pins to their accesses on
+  the twelve runs and fails on a gate stuck open and on one stuck closed.
+  The locked bench passes on the 1.5 RTL, its synthesized netlist and both
+  layouts' netlists, at release 1.3's coverage and mutant figures; no
+  mutant survives on the changed lines.
+- The 1.5 synthesized netlist and both layouts' netlists are proved equal
+  to the 1.5 RTL, by sign-off and by the project's own equivalence runs.
+- The project's own checks pass on both 1.5 layouts: the routed-layout
+  gate, floorplan and scan targets (64 clock gates, each test enable on
+  scan_en), scan shift through all eight chains against the 1.5 chain
+  table, the four-state run after reset, utilization (59.4% and 65.9%, pool
+  included), clock insertion of both trees at both corners, the SLVT share,
+  the pins against each other and against the 1.3 layouts, the
+  register-file clock pins' slew at the typical corner, the standard cells'
+  share against release 1.3's (30.6 against 32.8 mW on base, 31.1 against
+  31.5 mW on revised), the path-class reports, the own IR estimate, the
+  power breakdown and the hand-off read-backs. Each fails on its damaged
+  input.
+- The power goal fails on release 1.3's layouts judged as release 1.5
+  (`make lp15-goal-fails`, 226.2 and 224.9 mW).
+- The rebuilt 1.0 to 1.3 netlists and layouts equal a build of a4e0cf4,
+  and the grade's netlist and layouts a build of 91a9a44, by sum, with the
+  changed clock-tree stage (`make layout-sums-check`,
+  `make grade-layout-sums-check`).
+
+Open and noted, release 1.5:
+
+- tool: sign-off takes no fault in its goals or its record, so its faults
+  check cannot show the power goal catching release 1.3's layout in 1.5's
+  place. The fault is caught by equivalence instead, and `make
+  lp15-goal-fails`, which judges the 1.3 layouts with the 1.5 limits in a
+  power-and-goals run, stands in for the goal.
+- tool: sign-off's power leaves out the energy that the register files'
+  views give their address, data and mask pins, 7.3 mW on the workload by
+  the project's breakdown. With it the 1.5 layouts would read about 115 mW,
+  still under the limit.
+- The saving is the register files' typical views' figure: they charge every
+  clock edge alike, so silicon memories that draw less on an idle edge
+  would save less. The workload runs the files at three quarters of a full
+  window's rate; at full rate they would draw about 15% more.
+- Sign-off's clock slew check covers register clock pins only; the
+  register-file clock pins are held to its 60 ps by the project's own check
+  (41.5 ps worst).
+- The checker cannot prove the 1.5 RTL equal to the 1.3 RTL: it refutes
+  the 48 register-file clock pins, which differ by design, and compares the
+  files at their pins only. The lockstep test carries the claim.
+- The spread of core_clk register arrivals on the base layout rose from
+  40.5 to 63.7 ps at the slow corner with the new tree (sign-off's skew
+  from 17.2 to 22.9 ps); timing closed with it.
+- Hold buffers were recovered only at the ring files' write pins; the
+  survivor and reverse files' write gates stay at the leaf level, since a
+  trial of them cost setup for 269 cells.
+- No spare change was rehearsed on the 1.5 layouts, and the chain table is
+  new, so test programs need the 1.5 table.
+- The flow's path-class reports use its own extraction, as for the grade.
+
 Closed, the 1.25 GHz grade:
 
 - Release 1.4, commit 91a9a44: on a fresh clone, `make signoff` and `make
@@ -476,9 +609,9 @@ it needs.
 | `make metal-eco METAL_EDITS=FILE` | a metal-only change of a 1.2 layout (the rehearsal by default) |
 | `make rehearsal`, `make rehearsal-fails` | sign-off's base_layers check on the rehearsal, and on copies with a cell moved or added |
 | `make checks` | the project's own checks, each with the damaged input that must fail it |
-| `make handoff` | the hand-off views of both outlines of release 1.3 and of the grade, each read back (`make handoff-1-3` and `make grade-handoff` write one product's) |
-| `make signoff` | both products from a clean checkout: `make signoff-1-3`, then `make grade-signoff` |
-| `make release` | `signoff run --release` for both 1.3 outlines and both grade layouts (`make release-1-3`, then `make grade-release`), after `make signoff` |
+| `make handoff` | the hand-off views of both outlines of release 1.3, of the grade and of release 1.5, each read back (`make handoff-1-3`, `make grade-handoff` and `make lp15-handoff` write one product's) |
+| `make signoff` | the three products from a clean checkout: `make signoff-1-3`, `make grade-signoff`, then `make lp15-signoff` |
+| `make release` | `signoff run --release` for the 1.3 outlines, the grade layouts and the 1.5 layouts (`make release-1-3`, `make grade-release`, then `make lp15-release`), after `make signoff` |
 | `make signoff-1-3` | every level of release 1.3 from a clean checkout to GDS and the hand-off views, the 1.1 ECO, the spare pool and the 1.3 change included, then `signoff run` for both 1.3 outlines, the revised base-layer check and the own checks |
 | `make release-1-3` | `signoff run --release` for both 1.3 outlines, after `make signoff-1-3` |
 | `make layout-sums-check` | the 1.0 to 1.3 netlists and layouts against the sums of a build of a4e0cf4 (`runs/layout_sums_1_3.txt`) |
@@ -489,6 +622,15 @@ it needs.
 | `make grade-handoff` | the hand-off views of both grade layouts, each read back |
 | `make grade-signoff` | the grade from a clean checkout to GDS and its hand-off, `signoff run` for both grade layouts and the grade's own checks |
 | `make grade-release` | `signoff run --release` for both grade layouts, after `make grade-signoff` |
+| `make grade-layout-sums-check` | the grade's netlist and layouts against the sums of a build of 91a9a44 (`runs/layout_sums_grade_1250.txt`) |
+| `make lp15-synth`, `make lp15-route`, `make lp15-gds` | release 1.5's RTL copy and synthesis, flow through detailed routing, and both layouts with the spare pool to GDS |
+| `make lp15-lockstep`, `make lp15-gating` | the 1.5 RTL beside release 1.3's on the bench's runs, and each register file's clock edges against its accesses; `-fails` targets show each failing |
+| `make lp15-start`, `make lp15-classes` | setup and hold by path class of the 1.3 layouts and of the 1.5 layouts at 851 ps |
+| `make lp15-breakdown`, `make lp15-cell-share` | sign-off's power of the 1.5 layouts by part, unit and class, hold buffers by endpoint class, and the standard cells' share against release 1.3's |
+| `make lp15-macro-slew`, `make lp15-ir-estimate`, `make lp15-goal-fails` | register-file clock pin slew at the typical corner, the own IR estimate, and the power goal failing on release 1.3's layouts |
+| `make lp15-handoff` | the hand-off views of both 1.5 layouts, each read back |
+| `make lp15-signoff` | release 1.5 from a clean checkout to GDS and its hand-off, `signoff run` for both 1.5 layouts and its own checks |
+| `make lp15-release` | `signoff run --release` for both 1.5 layouts, after `make lp15-signoff` |
 | `.ci/run` | what CI runs on every landing |
 
 Every stage saves its database under `build/` and is redone only when the
@@ -496,8 +638,10 @@ content of its inputs changes. The revised outline is laid out from the
 base's final netlist, so make builds the base first. The 1.0 layouts stand
 in `build/flow/`, the ECO'd ones in `build/eco/`, the 1.2 layouts with
 the spare pool in `build/spares/`, the 1.3 layouts in `build/eco_1_3/`,
-and the 1.25 GHz grade's flow stages in `build/grade_1250/flow/` with its
-final layouts, the pool placed, in `build/grade_1250/`. `make layout-sums
+the 1.25 GHz grade's flow stages in `build/grade_1250/flow/` with its
+final layouts, the pool placed, in `build/grade_1250/`, and release 1.5's RTL
+copy, synthesis and flow stages in `build/lowpower_1_5/` with its final
+layouts in `build/lowpower_1_5/VARIANT/`. `make layout-sums
 REFERENCE_BUILD=DIR` compares the netlists and layouts up to release 1.3
 with those of another build, by sum, and writes
 `runs/layout_sums_1_3.txt`, which `make layout-sums-check` reads. `make
@@ -506,7 +650,9 @@ handoff` writes the hand-off views of each 1.3 outline to
 and FF Liberty, netlist, SPEF, an SDC for each mode, the chain table, pin
 orders, sign-off configuration, the spare list with its used marks and the sums of `rtl/` and `design.json`,
 listed in `views.sha256`), and `make grade-handoff` those of the grade to
-`build/handoff/grade_1250/VARIANT/`, with the sums of the grade's sources.
+`build/handoff/grade_1250/VARIANT/`, with the sums of the grade's sources,
+and `make lp15-handoff` those of release 1.5 to
+`build/handoff/lowpower_1_5/VARIANT/`, with its RTL copy and sums.
 The constraints are in `constraints/`, the pin
 orders in `flow/pins/` and the sign-off configurations in `signoff/`.
 
@@ -517,10 +663,11 @@ orders in `flow/pins/` and the sign-off configurations in `signoff/`.
 | `doc/` | the specification, interface and register map, floorplan and clocking, integration notes, design review |
 | `rtl/` | the SystemVerilog RTL of release 1.3; one module per file |
 | `model/` | the reference model and the register-file simulation models |
-| `tb/`, `tests/` | the testbench, the size test, the decoder and register-port unit benches, scan shift and four-state runs, sign-off's fault inputs, test cases |
-| `constraints/` | SDC for the functional and scan shift modes; `constraints/grade_1250/` for the 1.25 GHz grade |
-| `flow/` | the layout stages, pin orders, outlines and make rules |
+| `tb/`, `tests/` | the testbench, the size test, the decoder and register-port unit benches, scan shift and four-state runs, the lockstep and register-file gating tests, sign-off's fault inputs, test cases |
+| `constraints/` | SDC for the functional and scan shift modes (release 1.5 uses release 1.3's); `constraints/grade_1250/` for the 1.25 GHz grade |
+| `flow/` | the layout stages (with release 1.5's register-file clock gates, `flow/macro_clock_gates.tcl`), pin orders, outlines and make rules |
 | `grade_1250/` | the 1.25 GHz grade's design file and make include (its settings) |
+| `lowpower_1_5/` | release 1.5's RTL patch, design file and make include (its settings) |
 | `eco/` | the 1.1 ECO (its RTL patch, the netlist patch, the ECO's layout stage and its make rules), the 1.2 spare pool and the metal-only stage, the 1.3 edit list and stage, and the sums and rules that give release 1.1's and 1.0's RTL |
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration, the locked limits and the per-outline feed points |
