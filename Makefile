@@ -205,7 +205,8 @@ grade-release:
 # too: sign-off's fault puts them in 1.5's place, and the pins are compared with them.
 lp15_checks = lp15-gate lp15-checks lp15-scan-sim lp15-xprop lp15-equivalence-final lp15-lockstep \
   lp15-lockstep-fails lp15-gating lp15-gating-fails lp15-start lp15-classes lp15-ir-estimate lp15-cell-share \
-  lp15-cell-share-fails lp15-breakdown lp15-breakdown-fails lp15-macro-slew lp15-macro-slew-fails lp15-goal-fails
+  lp15-cell-share-fails lp15-breakdown lp15-breakdown-fails lp15-macro-slew lp15-macro-slew-fails lp15-goal-fails \
+  lp15-handoff-fails
 
 lp15-signoff: eco13-gds lp15-gds lp15-handoff
 	status=0; \

@@ -16,7 +16,15 @@ GRADE_HANDOFF_FUNC_SDC ?= constraints/grade_1250/func.sdc
 GRADE_HANDOFF_SHIFT_SDC ?= constraints/grade_1250/shift.sdc
 GRADE_HANDOFF_DESIGN ?= grade_1250/design.json
 
-handoff_products = eco_1_3 grade_1250
+# release 1.5: its own layouts from the patched copy of rtl/, into build/handoff/lowpower_1_5/VARIANT
+LP15_HANDOFF_LAYOUT ?= build/lowpower_1_5
+LP15_HANDOFF_CONFIG ?= signoff/lowpower_1_5.toml
+LP15_HANDOFF_FUNC_SDC ?= constraints/func.sdc
+LP15_HANDOFF_SHIFT_SDC ?= constraints/shift.sdc
+LP15_HANDOFF_DESIGN ?= lowpower_1_5/design.json
+LP15_HANDOFF_PATCH ?= lowpower_1_5/rtl.patch
+
+handoff_products = eco_1_3 grade_1250 lowpower_1_5
 
 handoff_eco_1_3_dir = build/handoff
 handoff_eco_1_3_work = build/handoff_work
@@ -43,6 +51,22 @@ handoff_grade_1250_sources = $(sort $(foreach top,$(call handoff_top_folders,$(h
   $(GRADE_HANDOFF_DESIGN) $(wildcard $(dir $(GRADE_HANDOFF_FUNC_SDC))*)),$(shell find $(top) -type f)))
 handoff_grade_1250_sources_title = the grade's RTL, design file and constraints, with the rest of their folders
 
+handoff_lowpower_1_5_dir = build/handoff/lowpower_1_5
+handoff_lowpower_1_5_work = build/handoff_work/lowpower_1_5
+handoff_lowpower_1_5_layout = $(LP15_HANDOFF_LAYOUT)
+handoff_lowpower_1_5_config = $(LP15_HANDOFF_CONFIG)
+handoff_lowpower_1_5_func_sdc = $(LP15_HANDOFF_FUNC_SDC)
+handoff_lowpower_1_5_shift_sdc = $(LP15_HANDOFF_SHIFT_SDC)
+handoff_lowpower_1_5_rtl := $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  $(LP15_HANDOFF_DESIGN) 2>/dev/null)
+handoff_lowpower_1_5_sources = $(sort $(foreach top,$(call handoff_top_folders,$(wildcard rtl/*) $(LP15_HANDOFF_DESIGN) \
+  $(LP15_HANDOFF_PATCH) $(wildcard $(dir $(LP15_HANDOFF_FUNC_SDC))*)),$(shell find $(top) -type f)))
+handoff_lowpower_1_5_sources_title = release 1.3's rtl/, which the 1.5 patch applies to, the patch, the 1.5 design file and the \
+  constraints, with the rest of their folders
+# The 1.5 RTL stands in no checkout, because make writes it into the build from rtl/ and the patch. The
+# hand-off carries the copy that the layouts were synthesized from.
+handoff_lowpower_1_5_inputs = flow/handoff_rtl.py $(handoff_lowpower_1_5_rtl)
+
 handoff_scripts = flow/handoff.mk flow/handoff.tcl flow/handoff_check.tcl flow/handoff_model.tcl flow/handoff_gds.py \
   flow/handoff_config.py flow/handoff_spares.tcl flow/gds.py scripts/check_sums.py
 
@@ -53,7 +77,7 @@ define handoff_stamps
 handoff_$(1)_$(2)_INPUTS = $(handoff_scripts) $(handoff_$(1)_layout)/$(2)/9_eco.odb $(handoff_$(1)_layout)/$(2)/final.def \
   $(handoff_$(1)_layout)/$(2)/final.gds $(handoff_$(1)_layout)/$(2)/spares.txt \
   $(call handoff_scan_table,$(handoff_$(1)_layout),$(2)) $(wildcard flow/pins/*.pins) $(wildcard signoff/*.toml) \
-  $(handoff_$(1)_sources) $(handoff_$(1)_func_sdc) $(handoff_$(1)_shift_sdc) $(flow_common)
+  $(handoff_$(1)_sources) $(handoff_$(1)_func_sdc) $(handoff_$(1)_shift_sdc) $(flow_common) $(handoff_$(1)_inputs)
 handoff_$(1)_$(2)_SETTINGS = VARIANT=$(2) LAYOUT=$(handoff_$(1)_layout) CONFIG=$(handoff_$(1)_config) \
   FUNC_SDC=$(handoff_$(1)_func_sdc) SHIFT_SDC=$(handoff_$(1)_shift_sdc) HANDOFF_CORNERS=$(HANDOFF_CORNERS) \
   HANDOFF_THREADS=$(HANDOFF_THREADS) $(PNR_VERSION)
@@ -64,10 +88,14 @@ $(foreach product,$(handoff_products),$(foreach variant,$(FLOW_VARIANTS),\
 
 handoff_eco_1_3_views = $(foreach variant,$(FLOW_VARIANTS),$(handoff_eco_1_3_dir)/$(variant)/views.sha256)
 handoff_grade_1250_views = $(foreach variant,$(FLOW_VARIANTS),$(handoff_grade_1250_dir)/$(variant)/views.sha256)
+handoff_lowpower_1_5_views = $(foreach variant,$(FLOW_VARIANTS),$(handoff_lowpower_1_5_dir)/$(variant)/views.sha256)
 $(handoff_eco_1_3_views): private handoff_product = eco_1_3
 $(handoff_grade_1250_views): private handoff_product = grade_1250
+$(handoff_lowpower_1_5_views): private handoff_product = lowpower_1_5
 # the router's sessions keep to the hand-off's threads; private, so that no layout built first takes them
-$(handoff_eco_1_3_views) $(handoff_grade_1250_views) handoff-fails: private PNR_THREADS = $(HANDOFF_THREADS)
+$(handoff_eco_1_3_views) $(handoff_grade_1250_views) $(handoff_lowpower_1_5_views) handoff-fails: \
+  private PNR_THREADS = $(HANDOFF_THREADS)
+$(foreach variant,$(FLOW_VARIANTS),$(STAMPS)/handoff_lowpower_1_5_$(variant).sum): $(handoff_lowpower_1_5_rtl)
 
 # the product's settings, for the recipe of one variant ($*)
 handoff_dir = $(handoff_$(handoff_product)_dir)/$*
@@ -87,6 +115,27 @@ handoff_read_back = log=$(handoff_work)/check_$(1).log; \
   ! grep -E "^\[ERROR|^Error" $$log || exit 1; \
   grep -E "^(handoff_(check|gds|config)|check_sums): " $$log | sed "s/^/$(handoff_product) $* /"; \
   printf '%s\n' $(3) >> $(handoff_work)/read_back.txt
+
+# the 1.5 RTL copy, by path from the view's folder
+define handoff_lowpower_1_5_carry
+	mkdir -p $(handoff_dir)/rtl_1_5
+	cp $(handoff_lowpower_1_5_rtl) $(handoff_dir)/rtl_1_5/
+	{ echo "# the 1.5 RTL that $(LP15_HANDOFF_DESIGN) names, made from rtl/ and $(LP15_HANDOFF_PATCH), by path from this folder"; \
+	  cd $(handoff_dir) && sha256sum $(addprefix rtl_1_5/,$(notdir $(handoff_lowpower_1_5_rtl))); } > $(handoff_dir)/rtl_1_5.sha256
+endef
+
+# The copy is read back against its sums, against the patch applied once more to a fresh copy of rtl/, and
+# against the files that the design file names in the build.
+define handoff_lowpower_1_5_carry_check
+	rm -rf $(handoff_work)/patched
+	mkdir -p $(handoff_work)/patched
+	cp -r rtl $(handoff_work)/patched/rtl_1_5
+	$(call handoff_read_back,rtl_1_5,$(PYTHON_EXE) scripts/check_sums.py $(handoff_dir)/rtl_1_5.sha256 $(handoff_dir) \
+	  && patch -s -N -F 0 -p2 -d $(handoff_work)/patched/rtl_1_5 --no-backup-if-mismatch -i $(CURDIR)/$(LP15_HANDOFF_PATCH) \
+	  && $(PYTHON_EXE) scripts/check_sums.py $(handoff_dir)/rtl_1_5.sha256 $(handoff_work)/patched \
+	  && $(PYTHON_EXE) flow/handoff_rtl.py $(LP15_HANDOFF_DESIGN) $(handoff_dir)/rtl_1_5.sha256,rtl_1_5.sha256 \
+	  $(addprefix rtl_1_5/,$(notdir $(handoff_lowpower_1_5_rtl))))
+endef
 
 # The timing models are written from a copy of the constraints folder without set_driving_cell, because a
 # model that took the input drivers into its port arcs would count the chip's own drivers twice. The whole
@@ -117,6 +166,7 @@ define handoff_views
 	  | sed "s/^/$(handoff_product) $* /"
 	{ echo "# $(handoff_$(handoff_product)_sources_title), by path from the project's root"; \
 	  sha256sum $(handoff_sources); } > $(handoff_dir)/rtl.sha256
+	$(handoff_$(handoff_product)_carry)
 
 	# each view read back in a session of its own
 	$(call handoff_read_back,odb,$(handoff_env) HANDOFF_CHECK=odb HANDOFF_VIEW=$(handoff_dir)/$(TOP).odb \
@@ -148,6 +198,7 @@ define handoff_views
 	$(call handoff_read_back,spares,HANDOFF_DB=$(handoff_dir)/$(TOP).odb HANDOFF_VIEW=$(handoff_dir)/$(TOP)_spares.txt \
 	  $(PNR_RUN) flow/handoff_spares.tcl,$(TOP)_spares.txt)
 	$(call handoff_read_back,rtl,$(PYTHON_EXE) scripts/check_sums.py $(handoff_dir)/rtl.sha256 .,rtl.sha256)
+	$(handoff_$(handoff_product)_carry_check)
 
 	# every file handed over, once each has been read back
 	cd $(handoff_dir) && find . -type f | sed "s|^\./||" | sort > $(CURDIR)/$(handoff_work)/handed.txt
@@ -165,11 +216,15 @@ $(handoff_eco_1_3_views): $(handoff_eco_1_3_dir)/%/views.sha256: $(STAMPS)/hando
 $(handoff_grade_1250_views): $(handoff_grade_1250_dir)/%/views.sha256: $(STAMPS)/handoff_grade_1250_%.sum
 	$(handoff_views)
 
-# make handoff writes both products' views; make signoff-1-3 and make grade-signoff each take their own
-.PHONY: handoff handoff-1-3 grade-handoff handoff-fails
-handoff: handoff-1-3 grade-handoff
+$(handoff_lowpower_1_5_views): $(handoff_lowpower_1_5_dir)/%/views.sha256: $(STAMPS)/handoff_lowpower_1_5_%.sum
+	$(handoff_views)
+
+# make handoff writes the views of all three products; make signoff-1-3 and make grade-signoff each take their own
+.PHONY: handoff handoff-1-3 grade-handoff lp15-handoff handoff-fails lp15-handoff-fails
+handoff: handoff-1-3 grade-handoff lp15-handoff
 handoff-1-3: $(handoff_eco_1_3_views)
 grade-handoff: $(handoff_grade_1250_views)
+lp15-handoff: $(handoff_lowpower_1_5_views)
 
 # each read-back must fail on a damaged copy of release 1.3's base view
 handoff_damaged = build/handoff_work/damaged
@@ -241,3 +296,37 @@ handoff-fails: build/handoff/base/views.sha256
 	$(PYTHON_EXE) tests/cases/handoff_rtl_sum_changed.py build/handoff/base/rtl.sha256 $(handoff_damaged)/rtl.sha256
 	$(call handoff_must_fail,rtl,$(PYTHON_EXE) scripts/check_sums.py $(handoff_damaged)/rtl.sha256 .)
 	echo "handoff-fails: every read-back failed on its damaged view"
+
+# each read-back of the 1.5 RTL copy must fail on a damaged copy of the base view's sources
+lp15_handoff_base = $(handoff_lowpower_1_5_dir)/base
+lp15_handoff_rtl_dir = $(dir $(firstword $(handoff_lowpower_1_5_rtl)))
+
+lp15-handoff-fails: private handoff_damaged = $(handoff_lowpower_1_5_work)/damaged
+lp15-handoff-fails: $(lp15_handoff_base)/views.sha256
+	rm -rf $(handoff_damaged)
+	mkdir -p $(handoff_damaged)/patched
+
+	# one file of the copy edited
+	cp -r $(lp15_handoff_base)/rtl_1_5 $(lp15_handoff_base)/rtl_1_5.sha256 $(handoff_damaged)/
+	echo "// edited" >> $(handoff_damaged)/rtl_1_5/$(notdir $(firstword $(handoff_lowpower_1_5_rtl)))
+	$(call handoff_must_fail,rtl_1_5_edited,$(PYTHON_EXE) scripts/check_sums.py $(handoff_damaged)/rtl_1_5.sha256 \
+	  $(handoff_damaged))
+
+	# the patch without the change of its first file
+	awk '/^--- / {section++} section != 1' $(LP15_HANDOFF_PATCH) > $(handoff_damaged)/rtl.patch
+	! cmp -s $(LP15_HANDOFF_PATCH) $(handoff_damaged)/rtl.patch && grep -q "^+++ " $(handoff_damaged)/rtl.patch
+	cp -r rtl $(handoff_damaged)/patched/rtl_1_5
+	$(call handoff_must_fail,rtl_1_5_patch,patch -s -N -F 0 -p2 -d $(handoff_damaged)/patched/rtl_1_5 \
+	  --no-backup-if-mismatch -i $(CURDIR)/$(handoff_damaged)/rtl.patch \
+	  && $(PYTHON_EXE) scripts/check_sums.py $(lp15_handoff_base)/rtl_1_5.sha256 $(handoff_damaged)/patched)
+
+	# the design file naming release 1.3's rtl/, and leaving its first file out
+	sed "s|\"$(lp15_handoff_rtl_dir)|\"rtl/|" $(LP15_HANDOFF_DESIGN) > $(handoff_damaged)/design_1_3.json
+	! cmp -s $(LP15_HANDOFF_DESIGN) $(handoff_damaged)/design_1_3.json
+	$(call handoff_must_fail,rtl_1_5_design_1_3,$(PYTHON_EXE) flow/handoff_rtl.py $(handoff_damaged)/design_1_3.json \
+	  $(lp15_handoff_base)/rtl_1_5.sha256)
+	$(PYTHON_EXE) -c 'import json, sys; design = json.load(open(sys.argv[1])); design["files"] = design["files"][1:]; \
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(LP15_HANDOFF_DESIGN) $(handoff_damaged)/design_short.json
+	$(call handoff_must_fail,rtl_1_5_design_short,$(PYTHON_EXE) flow/handoff_rtl.py $(handoff_damaged)/design_short.json \
+	  $(lp15_handoff_base)/rtl_1_5.sha256)
+	echo "lp15-handoff-fails: every read-back of the 1.5 RTL copy failed on its damaged input"

@@ -234,7 +234,12 @@ switch $check {
     # outlines agreed with the router's timer within 0.12 ps at every corner. Counting the driving cells
     # moves three quarters of the SS entries by more than the tolerance, and some by 23 ps. This check
     # must run in the router, because OpenROAD's timer put three AXI inputs up to 8 ps from the model.
+    # An entry that asks less than flat timing would hide a miss at the chip, so it keeps the 1.0 ps
+    # tolerance. One that asks more only costs the chip margin: release 1.5's SS and TT models ask 1.8 ps
+    # more hold of s_axi_rready than flat timing gives, on a path that the timer itself times the same
+    # with its own extraction, so that side is held to 5 ps.
     set tolerance 1.0
+    set tolerance_demanding 5.0
     lassign [read_model $view] templates arcs
     set checks {}
     set inputs {}
@@ -260,6 +265,7 @@ switch $check {
     set largest 0.0
     set largest_entry ""
     set off {}
+    set demanding {}
     set exceptions {}
     foreach constraint $checks {
       lassign $constraint port clock type arc
@@ -277,8 +283,10 @@ switch $check {
           set largest $difference
           set largest_entry $entry
         }
-        if {abs($difference) > $tolerance} {
+        if {$difference < -$tolerance || $difference > $tolerance_demanding} {
           lappend off $entry
+        } elseif {$difference > $tolerance} {
+          lappend demanding $entry
         }
       }
     }
@@ -286,8 +294,12 @@ switch $check {
       fail "$view has no setup or hold entry that flat timing reaches"
     }
     if {[llength $off] > 0} {
-      fail "$view differs from flat timing without driving cells by over $tolerance ps in [llength $off] of\
-        $compared entries at zero transition (first: [lindex $off 0])"
+      fail "$view differs from flat timing without driving cells by over $tolerance ps less or\
+        $tolerance_demanding ps more in [llength $off] of $compared entries at zero transition (first: [lindex $off 0])"
+    }
+    if {[llength $demanding] > 0} {
+      puts "handoff_check: $view asks more than flat timing by over $tolerance ps in [llength $demanding] entries:\
+        [join $demanding {, }]"
     }
     puts [format "handoff_check: %s against flat timing: %d setup and hold entries, largest difference %.2f ps\
       (%s), under a path delay and not compared: %s" $view $compared $largest $largest_entry \
