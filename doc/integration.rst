@@ -165,13 +165,27 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of each outline of release 1.3 into
-``build/handoff/base/`` and ``build/handoff/revised/``, and those of the
-1.25 GHz grade into ``build/handoff/grade_1250/base/`` and
-``build/handoff/grade_1250/revised/`` (``make handoff-1-3`` and ``make
-grade-handoff`` write one of the two). Each view is read
+``build/handoff/base/`` and ``build/handoff/revised/``, those of the
+1.25 GHz grade into ``build/handoff/grade_1250/VARIANT/`` and those of
+release 1.5 into ``build/handoff/lowpower_1_5/VARIANT/`` (``make
+handoff-1-3``, ``make grade-handoff`` and ``make lp15-handoff`` write one
+product's). Each view is read
 back once in a session of its own before ``views.sha256`` lists it, and a
 view that fails to read stops the build. ``make handoff-fails`` damages a
-copy of each base view and requires every read-back to fail on it.
+copy of each base view and requires every read-back to fail on it, and
+``make lp15-handoff-fails`` does the same for release 1.5's RTL copy.
+
+Release 1.5's RTL is made by make from ``rtl/`` and its patch, so its
+hand-off also carries that RTL in ``rtl_1_5/`` with ``rtl_1_5.sha256``, and
+``rtl.sha256`` lists ``rtl/``, ``lowpower_1_5/`` and ``constraints/``. The
+read-back applies the patch again to a fresh copy of ``rtl/`` and compares.
+
+A timing model's setup and hold entries are read back against flat timing
+of the handed netlist and SPEF. An entry that asks less than flat timing
+must be within 1.0 ps, since it could hide a miss at the chip; one that asks
+more may be up to 5 ps more, since it only costs margin. Release 1.5's SS
+and TT models ask 1.8 ps more hold of s_axi_rready than flat timing gives
+(291.6 against 289.8 ps at SS on base), the only entry over 1.0 ps.
 
 =========================== ============= ========================================== ==========================
 file                        mode, corner  built by                                   register files
