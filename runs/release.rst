@@ -5,6 +5,89 @@ Each release was built from a fresh clone of its commit with an empty build
 folder, a new link to a folder under /var/cache, and every router session
 ran at 8 threads, as ``tools/tools.mk`` pins it.
 
+Release 1.5
+-----------
+
+Release 1.5 adds the power recovery of the 1.175 GHz product beside the
+unchanged release 1.3 layouts and the 1.25 GHz grade. Its release commit is
+0aaa6ac; the commits after it that carry this record change only
+documents.
+
+Each product from a clone of its own
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` runs the three products' parts one after the other, and
+``make release`` theirs. Each part was run from a fresh clone of 0aaa6ac of
+its own; the whole ``make signoff`` and ``make release`` were not run in one
+clone. The parts below took 172 minutes of ``make signoff`` and 87 of ``make
+release`` between them, on a shared machine, and one clone would have built
+the 1.3 layouts once instead of three times, so the whole would likely have
+ended within three hours; it was not run because the session had too little
+time left for it after the runs that the machine stopped (below).
+
+- Release 1.5: ``make lp15-signoff`` passed in 65 minutes (the 1.3 layouts
+  that its fault, pin comparison and goal case read, the 1.5 RTL copy and
+  synthesis, both 1.5 layouts with the pool to GDS, their hand-off, a whole
+  ``signoff run`` of each and the own checks), and ``make lp15-release`` in
+  27 minutes. Its synthesized netlist and both DEFs were byte for byte those
+  of the working build that the record was made from.
+- Release 1.3's product: ``make signoff-1-3`` passed in 59 minutes (the
+  1.1 and 1.0 RTL derived and checked by sum, the 1.0 to 1.3 layouts to
+  GDS, their hand-off, a whole ``signoff run`` of each 1.3 outline, the
+  revised base-layer check and the own checks with ``make
+  layout-sums-check``, whose eleven files equalled a4e0cf4's build), and
+  ``make release-1-3`` in 29 minutes.
+- The grade: ``make grade-signoff`` passed in 48 minutes (the 1.3 layouts,
+  the grade's synthesis, both grade layouts with the pool to GDS, their
+  hand-off, a whole ``signoff run`` of each and the grade's own checks with
+  ``make grade-layout-sums-check``, whose five files equalled 91a9a44's
+  build), and ``make grade-release`` in 31 minutes.
+
+The two ran side by side; release 1.5's product ran before them, beside the
+CI dry run and the stopped attempts below.
+
+Verdicts, release 1.5::
+
+    SIGNOFF PASS liskeard_vd-lowpower_1_5-base: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS liskeard_vd-lowpower_1_5-revised: 31 passed; not applicable: antenna, rebuilt, levels
+
+and the same two lines from ``make lp15-release``. The record check (17 of
+17 items) held the power to 107.848 and 108.301 mW, and the faults check
+caught release 1.3's layout in 1.5's place by equivalence in each run.
+
+Verdicts, release 1.3 and the grade (``make signoff-1-3`` and ``make
+grade-signoff``)::
+
+    SIGNOFF PASS liskeard_vd-eco_1_3-base: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS liskeard_vd-eco_1_3-revised: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PARTIAL liskeard_vd-eco_1_3_frozen-revised (not signed off): 6 passed; not run: ...
+    SIGNOFF PASS liskeard_vd-grade_1250-base: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS liskeard_vd-grade_1250-revised: 31 passed; not applicable: antenna, rebuilt, levels
+
+and the 1.3 and grade lines again from ``make release-1-3`` and ``make
+grade-release``. The record check held their figures to
+``runs/signoff.csv``, and their layouts equal release 1.4's by sum.
+
+Runs stopped by the machine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first attempts ran more products side by side. With four jobs (the
+three products and a CI dry run) and then with three (release 1.5's
+``make lp15-release`` beside fresh 1.3 and grade clones), the kernel's
+out-of-memory killer stopped the 1.3 base sign-off run and the grade base
+run's routing check (``openroad exited with -9``) at the same point of the
+run, so those clones were discarded and run again from fresh clones, two at
+a time. No sign-off check failed on its own in any of them.
+
+CI dry run
+~~~~~~~~~~
+
+``.ci/run`` with an empty HOME on a fresh clone of 0aaa6ac passed 28 steps
+and failed none in 51 minutes, sharing the machine with the product clones,
+the new 1.5 steps (lockstep and gating with their failing copies, synthesis
+with its proof, the 1.5 flow through detailed routing on both outlines)
+taking 10 minutes of it.
+
 Release 1.4
 -----------
 

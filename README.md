@@ -22,8 +22,9 @@ effects by an ECO on the routed release 1.0 layouts.
 
 ## Targets and results
 
-The figures below are those of release 1.3 at 1.175 GHz; the 1.25 GHz
-grade's are in "Release 1.4" below. They come from the whole
+The figures below are those of release 1.3 at 1.175 GHz; release 1.5's,
+with the register files' clocks gated, are in "Release 1.5" and the
+1.25 GHz grade's in "Release 1.4" below. They come from the whole
 sign-off runs recorded in `runs/signoff.csv` (names
 liskeard_vd-eco_1_3-base and liskeard_vd-eco_1_3-revised), on layouts
 built by make from the tree of commit 56120ed (`runs/eco_1_3.rst`).
@@ -129,6 +130,17 @@ The 1.5 figures come from the sign-off runs named above, on layouts built
 by make from the tree of commit 3f673ed; the 1.3 figures are those of
 release 1.3. The 1.5 chain table is new; pins and outline are 1.3's
 (`scripts/compare_pins` against the 1.3 layouts of each outline).
+
+Release 1.5 is commit 0aaa6ac. Each product's part of `make signoff` and
+`make release` was run from a fresh clone of its own:
+`make lp15-signoff` passed in 65 minutes and `make lp15-release` in 27,
+`make signoff-1-3` in 59 and `make release-1-3` in 29, `make
+grade-signoff` in 48 and `make grade-release` in 31, all SIGNOFF PASS, with
+the 1.5 layouts byte for byte those of the record. Earlier attempts with
+three and four jobs on the machine were stopped by its out-of-memory killer
+and run again. The whole `make signoff` and `make release` were not run in
+one clone, for want of session time; each runs these parts in turn. CI's
+dry run passed 28 steps in 51 minutes (`runs/release.rst`).
 
 ## Release 1.4: the 1.25 GHz grade
 
@@ -377,6 +389,11 @@ command (1.6d).
 
 Closed, release 1.5:
 
+- Release 1.5, commit 0aaa6ac: on fresh clones, each product's `make
+  signoff` part and `make release` part pass (release 1.3's layouts, the
+  grade's and release 1.5's), and CI's dry run passes (`runs/release.rst`).
+  The whole `make signoff` and `make release` in one clone were not run
+  (see the open points).
 - Both 1.5 layouts pass every sign-off check in whole runs at 851/1702 ps,
   with the goals on power (107.8 and 108.3 mW, at most 150), die area and
   throughput, the revised layout's logic and pin order held to the base 1.5
@@ -411,6 +428,11 @@ Closed, release 1.5:
 
 Open and noted, release 1.5:
 
+- The whole `make signoff` and `make release` of release 1.5's commit were
+  not run in one clone: each product's part passed from a fresh clone of
+  its own (172 and 87 minutes between them), and the session had too little
+  time left for the whole after two attempts that the machine's
+  out-of-memory killer stopped with three and four jobs running.
 - tool: sign-off takes no fault in its goals or its record, so its faults
   check cannot show the power goal catching release 1.3's layout in 1.5's
   place. The fault is caught by equivalence instead, and `make
