@@ -230,9 +230,11 @@ Findings
        150 mW). Release 1.3's routed layout in 1.5's place is a sign-off
        fault. The project holds the cells' share to release 1.3's of the same
        outline (32.8 and 31.5 mW).
-     - The fault in both 1.5 sign-off runs, caught on the recorded power
-       (sign-off takes no fault in its goals); ``make lp15-cell-share`` and
-       ``make lp15-cell-share-fails``.
+     - The fault in both 1.5 sign-off runs, caught by equivalence at the 48
+       register-file clock pins, since sign-off takes no fault in its goals
+       or record; ``make lp15-goal-fails`` (the power goal fails on both 1.3
+       layouts, 226.2 and 224.9 mW); ``make lp15-cell-share`` and ``make
+       lp15-cell-share-fails``.
    * - P4
      - The utilization check fails more than a point from its target either
        way, so recovering hold buffers can take the revised outline under 65%,
