@@ -39,8 +39,10 @@ Resets
 core_rst_n and axi_rst_n are active low and may be asserted and released
 asynchronously. Each passes a two-stage synchronizer on its own clock, so
 each clock must run for at least three of its cycles after a release before
-the block is used. The two resets are independent: the core reset keeps the
-register contents, and the AXI reset clears ENABLE, which stops decoding.
+the block is used. A pulse on core_rst_n or axi_rst_n must span a rising edge
+of its clock, and a shorter one may be ignored. The two resets are
+independent: the core reset keeps the register contents, and the AXI reset
+clears ENABLE, which stops decoding.
 
 The chip brings the block up in this order.
 
@@ -61,7 +63,8 @@ A core reset alone, in mid-stream, drops the stream and clears the counters,
 margin monitors and parity status. ENABLE stays set, so eq_valid sampled at
 T' + 3 and later is accepted again from step 0. An AXI reset alone clears
 CONTROL and CLOCK_GATE, which flushes the stream as a write that clears
-ENABLE does, and leaves the core-domain registers as they were.
+ENABLE does (specification, Stream control), and leaves the core-domain
+registers as they were.
 
 Port timing
 -----------

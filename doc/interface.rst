@@ -17,7 +17,8 @@ axi_clk         in    1                 register clock, 1702 ps (1600 ps), risin
 core_rst_n      in    1      async      core reset, active low
 axi_rst_n       in    1      async      register reset, active low
 eq_valid        in    1      core_clk   eq_sample holds two symbols
-eq_sample       in    64     core_clk   pair p of symbol s in bits [8(2p+s)+7 : 8(2p+s)]
+eq_sample       in    64     core_clk   pair p of symbol s in bits [8(2p+s)+7 : 8(2p+s)],
+                                        symbol 0 the earlier step
 pcs_valid       out   1      core_clk   pcs_symbol holds two decoded symbols
 pcs_symbol      out   22     core_clk   earlier symbol in [10:0], later in [21:11]
 s_axi_awvalid   in    1      axi_clk    write address valid
@@ -57,14 +58,15 @@ whose convergence steps have not arrived waits for more input.
 AXI4-Lite behaviour
 -------------------
 
-The port serves one transfer at a time. A write is taken when AWVALID and
-WVALID are both high, which the port acknowledges with AWREADY and WREADY
-together for one cycle. The response follows on the B channel and the port
-takes no new transfer until BREADY has accepted it. A read is taken with
-ARREADY, and its data and response follow on the R channel. When a write and
-a read are both waiting in the same cycle, the write is served first, so a
-read of the same address returns the written value (or its effect, for
-commands). Address bits [1:0] are ignored.
+The port serves one transfer at a time. It takes a transfer at each axi edge
+at which it is idle, from the edge after the previous response was accepted:
+the write if AWVALID and WVALID are both high, else the read if ARVALID is
+high. A write is acknowledged with AWREADY and WREADY together for one cycle,
+and its response follows on the B channel. A read is acknowledged with
+ARREADY, and its data and response follow on the R channel. A read returns a
+core-domain register's value at one core edge between its address handshake
+and the edge that raises RVALID, and sees the effect of every write whose
+handshake came before its own. Address bits [1:0] are ignored.
 
 Responses are OKAY (0), SLVERR (2) for a core-domain register while the core
 reset is active, and DECERR (3) for an address that holds no register. A
@@ -72,9 +74,11 @@ SLVERR or DECERR read returns zero, and such a write changes nothing.
 
 While the synchronized AXI reset is active, AWREADY, WREADY, ARREADY, BVALID
 and RVALID are low and no transfer is taken. A transfer in progress when the
-AXI reset is asserted is dropped. After axi_rst_n rises the first transfer is
-taken as soon as both sides' handshakes allow, and the registers hold their
-reset values.
+AXI reset is asserted is dropped. A write whose AWVALID and WVALID were both
+high at an axi edge before the synchronized AXI reset became active may take
+effect, even when its handshake or response is dropped. After axi_rst_n rises
+the first transfer is taken as soon as both sides' handshakes allow, and the
+registers hold their reset values.
 
 The core reset is active for the AXI port at each edge from T + 3, where
 core_rst_n falls before edge T, through T' + 2, where it rises before edge
@@ -102,7 +106,7 @@ address  name           access domain  reset   fields
 0x00C    PARITY_STATUS  RW1C   core    0       [d] a parity error was read from decoder d
 0x010    PARITY_INJECT  RW     core    0       [d] write 1: invert bit 44 of decoder d's next
                                                reverse-memory word; reads 1 until that word
-                                               is written
+                                               is written; a write of 0 changes nothing
 0x100+   SYMBOL_COUNT   RO     core    0       symbols sent to the PCS from decoder d's blocks
 0x10*d                                         since the core reset, modulo 2\ :sup:`32`
 0x104+   MARGIN         RW     core    0       [6:0] largest path-metric spread of decoder d
@@ -128,11 +132,13 @@ Register rules
 - MARGIN of decoder d holds the largest step spread (see
   :doc:`specification`) over the steps that decoder d has taken since the last
   clear, which is a write to MARGIN, a write to CONTROL with MARGIN_CLEAR
-  set, or the core reset. Once the input has
-  stopped, these are all accepted steps of every window that the decoder has
-  started, except that window 0 of a stream is started only once step 24 of
-  the stream has arrived. MARGIN never exceeds 48 (the specification derives
-  the bound), and after a clear it reads 0 until the decoder's next step.
+  set, or the core reset. Once the input has stopped, these are all accepted
+  steps of every window that the decoder has started, which is once its first
+  step has been accepted, except that window 0 of a stream is started only
+  once step 24 of the stream has arrived. A flush drops the accepted steps
+  that the decoder has not yet taken, and MARGIN leaves them out. MARGIN never
+  exceeds 48 (the specification derives the bound), and after a clear it
+  reads 0 until the decoder's next step.
 - Writes to PARITY_STATUS, PARITY_INJECT and MARGIN, and a write to CONTROL
   with MARGIN_CLEAR set, reach the core as a command of exactly one core
   cycle, however long the AXI transfer lasts.
@@ -163,7 +169,10 @@ Requests that meet
 ========================================== ============================================
 case                                       outcome
 ========================================== ============================================
-write and read waiting in the same cycle   the write is served first
+write and read waiting in the same cycle   at an axi edge at which the port is idle,
+                                           the write is taken if AWVALID and WVALID
+                                           are both high, else the read, and the
+                                           other waits for a later idle edge
 write to SYMBOL_COUNT in the core cycle    the count is kept, and the write changes
 of a count                                 nothing
 read of SYMBOL_COUNT in the core cycle of  the read returns the value before or after

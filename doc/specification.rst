@@ -240,10 +240,8 @@ cycle with the earlier one in pcs_symbol[10:0]. The last block of a stream
 therefore leaves only when 24 more steps have arrived. The ACS takes the
 first step of window 0 only once step 24 of the stream has arrived, so that
 block 0 is ready as long after its last step as the blocks that follow it.
-Latency is not specified beyond these rules. In a sustained stream pcs_valid may be low
-between the first DECODERS blocks, since window 0 has no acquisition steps
-and finishes early, and it is high in every cycle from the first cycle of
-block DECODERS on.
+Latency is not specified beyond these rules. In a sustained stream pcs_valid
+is high in every cycle from the first cycle of block 0 on.
 
 Stream control
 --------------
@@ -258,11 +256,12 @@ the stream is active at the core edge that samples it.
 - Enable. A write that sets ENABLE and completes its write handshake at edge T
   makes the stream active for eq_valid sampled at T + 3 and later, and the
   first such accepted cycle is step 0.
-- Disable. A write that clears ENABLE at edge T makes eq_valid sampled at
-  T + 3 and later ignored. The core units are flushed: symbols not yet sent are
-  dropped and pcs_valid is low in every cycle that begins at edge T + 3 or
-  later, until a new stream sends. Counters, margin monitors and parity
-  status keep their values.
+- Disable. A write that clears ENABLE and completes its write handshake at
+  edge T makes eq_valid sampled at T + 3 and later ignored. The core units are
+  flushed, and symbols not yet sent are dropped. pcs_valid can be low from
+  edge T + 1, and is low in every cycle that begins at edge T + 3 or later,
+  until a new stream sends. Counters, margin monitors and parity status keep
+  their values.
 - Core reset. core_rst_n is asynchronous at the pin and passes a two-stage
   synchronizer. If it falls before edge T, pcs_valid is low in every cycle
   that begins at T + 3 or later, the core units are idle and the counters,
@@ -271,10 +270,10 @@ the stream is active at the core edge that samples it.
   and the first accepted cycle is step 0. The AXI registers keep their values.
 - AXI reset. axi_rst_n passes a two-stage synchronizer on axi_clk. While it
   is active, the AXI-domain registers (CONTROL and CLOCK_GATE) return to
-  their reset values, which clears ENABLE and so disables decoding as above,
-  and the AXI port accepts no transfer. The core-domain registers
-  (SYMBOL_COUNT, MARGIN, PARITY_STATUS and PARITY_INJECT) keep their
-  values.
+  their reset values and the AXI port accepts no transfer. If axi_rst_n falls
+  before axi edge A, decoding is disabled as by a write that clears ENABLE at
+  edge A + 6. The core-domain registers (SYMBOL_COUNT, MARGIN, PARITY_STATUS
+  and PARITY_INJECT) keep their values.
 
 Between two streams the decoder holds no state: a new stream decodes exactly
 as if the block had just left reset.
