@@ -66,6 +66,23 @@ specified 2.5, 1.5 or 0.8 mW on top. The grid is sized for that figure
 macro powers alone. The register files' timing and power views are typical
 only, so paths through them and their power are estimates.
 
+## Release 1.6: interface wording
+
+Release 1.6 changes documents only, where a reader had to guess or where a
+sentence was false. `doc/interface.rst` now says which transfer an idle
+AXI port takes at an edge (the write if both its valids are high, else the
+read), that a write cut off by the AXI reset may still act, when a read
+samples a core-domain register, when a MARGIN window starts and that a
+flush's dropped steps are left out, that a PARITY_INJECT write of 0 changes
+nothing and that eq_sample's symbol 0 is the earlier step.
+`doc/specification.rst` gives the AXI reset's edge for the stream (as a
+write that clears ENABLE at A + 6) and pcs_valid's earliest drop after a
+disable (T + 1), and replaces the false sentence on gaps before block
+DECODERS: in a sustained stream pcs_valid is high from block 0 on.
+`doc/integration.rst` asks a reset pulse to span a rising edge of its clock.
+Each was read against the RTL. No RTL, test, constraint or layout changed,
+so release 1.5's layouts and sign-off runs stand for release 1.6.
+
 ## Release 1.5: power recovery at 1.175 GHz
 
 Release 1.5 is the 1.175 GHz product with each register file's write and
