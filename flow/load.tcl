@@ -16,8 +16,8 @@ foreach corner $corners {
 proc read_constraints {} {
   read_sdc $::sdc_file
 
-  # the flow times shift paths in the functional mode too, so that scan inputs get hold repair;
-  # sign-off holds scan_en by case analysis in each mode
+  # the flow times shift paths in the functional mode too, so that scan inputs get hold repair; sign-off holds
+  # scan_en at 0 in the functional mode and times it from its port in the shift mode
   unset_case_analysis [get_ports scan_en]
   if {$::scan_en_setup eq "shift"} {
     set_false_path -setup -from [get_ports scan_en]

@@ -108,7 +108,7 @@ set clock_delay_buffers {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R 
 set hold_margin 15
 set setup_margin 0
 # the flow times scan_en in the functional mode as well (read_constraints): func keeps its setup there too,
-# shift leaves its setup to the shift mode, where sign-off times it
+# shift leaves its setup to the shift mode, where sign-off times it against the scan ports' 3 ns budget
 set scan_en_setup func
 
 # finishing

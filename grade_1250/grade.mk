@@ -10,9 +10,10 @@ GRADE_VARIANTS = base revised
 GRADE_CONFIG = signoff/grade_1250.toml
 
 # The grade's settings (runs/grade_1250.rst). Synthesis aims at 720 ps, near release 1.0's 723 ps, which keeps
-# the area of 1.0 for the utilization check. The flow leaves scan_en's setup to the shift mode: in the
-# functional mode sign-off holds scan_en at 0, and its 425 ps budget would make the enables of the clock gates
-# the worst ends of the layout, which every repair would chase.
+# the area of 1.0 for the utilization check. The flow leaves scan_en's setup to the shift mode, where sign-off
+# times it against the scan ports' 3 ns budget (make grade-scan-en). The functional mode holds scan_en at 0, and
+# the flow's own 425 ps for it would make the clock gates' enables the worst ends of the layout, which every
+# repair would chase.
 GRADE_SYNTH_AIM = 0.90
 GRADE_SYNTH_LEAK_PRICE = $(SYNTH_LEAK_PRICE)
 GRADE_FLOW_SETTINGS = FLOW_SCAN_EN_SETUP=shift
