@@ -111,6 +111,7 @@ equivalence: build/equivalence/synth/passed
 -include tests/lockstep/lockstep.mk
 -include tests/gating/gating.mk
 -include scripts/ir_estimate.mk
+-include scripts/scan_en_bound.mk
 -include tests/mutants/mutants.mk
 
 .PHONY: floorplan place route final gds
@@ -154,7 +155,7 @@ checks: check-slvt-fails release-1-0-rtl-fails release-1-1-rtl-fails spares-chec
   flow-gate-fails spares-gate-fails spares-scan-sim spares-xprop handoff-fails mutant-proofs spread-bound \
   eco-patch-fails eco-unit eco-unit-registers eco-unit-registers-fails eco-checks-fail spares-equivalence-final rehearsal rehearsal-equivalence rehearsal-fails \
   spares-checks-fail eco13-gate eco13-checks eco13-scan-sim eco13-xprop eco13-equivalence-final eco13-nets \
-  eco13-checks-fail layout-sums-check layout-sums-check-fails
+  eco13-checks-fail layout-sums-check layout-sums-check-fails eco13-scan-en scan-en-bound-fails
 
 # release 1.3's product, every level from a clean checkout: the frozen 1.0 layouts, the 1.1 ECO on them, the spare pool, the 1.3
 # metal-only change to GDS, the hand-off views, then sign-off of both 1.3 outlines, the revised outline's base
@@ -182,7 +183,8 @@ release-1-3:
 # spare pool, the hand-off views, sign-off of both outlines and the grade's own checks. The 1.3 layouts are
 # built too: sign-off's fault puts them in the grade's place, and the pins are compared with them.
 grade_checks = grade-gate grade-checks grade-scan-sim grade-xprop grade-equivalence-final grade-lockstep \
-  grade-lockstep-fails grade-start grade-classes grade-ir-estimate ir-estimate-fails grade-layout-sums-check
+  grade-lockstep-fails grade-start grade-classes grade-ir-estimate ir-estimate-fails grade-layout-sums-check \
+  grade-scan-en
 
 grade-signoff: eco13-gds grade-gds grade-handoff
 	status=0; \
@@ -206,7 +208,7 @@ grade-release:
 lp15_checks = lp15-gate lp15-checks lp15-scan-sim lp15-xprop lp15-equivalence-final lp15-lockstep \
   lp15-lockstep-fails lp15-gating lp15-gating-fails lp15-start lp15-classes lp15-ir-estimate lp15-cell-share \
   lp15-cell-share-fails lp15-breakdown lp15-breakdown-fails lp15-macro-slew lp15-macro-slew-fails lp15-goal-fails \
-  lp15-handoff-fails
+  lp15-handoff-fails lp15-scan-en lp15-gate-fails lp15-layout-sums-check
 
 lp15-signoff: eco13-gds lp15-gds lp15-handoff
 	status=0; \

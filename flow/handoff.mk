@@ -68,7 +68,7 @@ handoff_lowpower_1_5_sources_title = release 1.3's rtl/, which the 1.5 patch app
 handoff_lowpower_1_5_inputs = flow/handoff_rtl.py $(handoff_lowpower_1_5_rtl)
 
 handoff_scripts = flow/handoff.mk flow/handoff.tcl flow/handoff_check.tcl flow/handoff_model.tcl flow/handoff_gds.py \
-  flow/handoff_config.py flow/handoff_spares.tcl flow/gds.py scripts/check_sums.py
+  flow/handoff_config.py flow/handoff_spares.tcl flow/gds.py scripts/check_sums.py scripts/scan_en_bound.tcl
 
 # The revised outline keeps the chains of the base's closed netlist, and with them the base's chain table.
 handoff_scan_table = $(firstword $(wildcard $(1)/$(2)/scan_chains.txt) $(1)/base/scan_chains.txt)
@@ -113,7 +113,7 @@ handoff_pins = $(addprefix pins/,$(notdir $(wildcard flow/pins/*.pins)))
 handoff_read_back = log=$(handoff_work)/check_$(1).log; \
   { $(2); } > $$log 2>&1 || { grep -E "FAIL|ERROR|Error" $$log | head -20; exit 1; }; \
   ! grep -E "^\[ERROR|^Error" $$log || exit 1; \
-  grep -E "^(handoff_(check|gds|config)|check_sums): " $$log | sed "s/^/$(handoff_product) $* /"; \
+  grep -E "^(handoff_(check|gds|config)|check_sums|scan_en_bound): " $$log | sed "s/^/$(handoff_product) $* /"; \
   printf '%s\n' $(3) >> $(handoff_work)/read_back.txt
 
 # the 1.5 RTL copy, by path from the view's folder
@@ -188,6 +188,8 @@ define handoff_views
 	  $(handoff_check),$(TOP).spef)
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_read_back,sdc_$(mode),$(handoff_env) HANDOFF_CHECK=sdc \
 	  HANDOFF_VIEW=$(handoff_dir)/$(TOP)_$(mode).sdc $(handoff_check),$(TOP)_$(mode).sdc);)
+	$(call handoff_read_back,scan_en,$(handoff_env) BOUND_DB=$(handoff_dir)/$(TOP).odb \
+	  BOUND_SDC=$(handoff_dir)/$(TOP)_shift.sdc BOUND_NAME=handed_shift $(PNR_RUN) scripts/scan_en_bound.tcl,)
 	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(handoff_dir)/$(TOP).def -rd out=$(handoff_work)/restreamed.gds \
 	  -rd platform=$(FLOW_HOME)/platforms/asap7 > $(handoff_work)/restream.log 2>&1 \
 	  || { tail -20 $(handoff_work)/restream.log; exit 1; }
@@ -235,8 +237,8 @@ handoff_base = build/handoff/base/$(TOP)
 # NAME COMMAND: the read-back must end in its own failure
 handoff_must_fail = log=$(handoff_damaged)/$(1).log; \
   if { $(2); } > $$log 2>&1; then echo "handoff-fails: $(1) passed"; exit 1; fi; \
-  grep -E "^(handoff_(check|gds|config)|check_sums): FAIL " $$log | head -3 | sed "s/^/$(1): /"; \
-  grep -qE "^(handoff_(check|gds|config)|check_sums): FAIL " $$log || { echo "handoff-fails: $(1) failed without a finding"; \
+  grep -E "^(handoff_(check|gds|config)|check_sums|scan_en_bound): .*FAIL " $$log | head -3 | sed "s/^/$(1): /"; \
+  grep -qE "^(handoff_(check|gds|config)|check_sums|scan_en_bound): .*FAIL " $$log || { echo "handoff-fails: $(1) failed without a finding"; \
     tail -5 $$log; exit 1; }
 
 handoff-fails: build/handoff/base/views.sha256
@@ -282,6 +284,10 @@ handoff-fails: build/handoff/base/views.sha256
 	  $(call handoff_must_fail,sdc_$$mode,$(handoff_base_env) HANDOFF_CHECK=sdc \
 	    HANDOFF_VIEW=$(handoff_damaged)/$(TOP)_$$mode.sdc $(handoff_check)); \
 	done
+	{ cat $(handoff_base)_shift.sdc; echo "set_case_analysis 1 [get_ports scan_en]"; } \
+	  > $(handoff_damaged)/$(TOP)_shift_held.sdc
+	$(call handoff_must_fail,scan_en,$(handoff_base_env) BOUND_DB=$(handoff_base).odb \
+	  BOUND_SDC=$(handoff_damaged)/$(TOP)_shift_held.sdc BOUND_NAME=handed_shift_held $(PNR_RUN) scripts/scan_en_bound.tcl)
 	$(PYTHON_EXE) tests/cases/handoff_gds_shape_removed.py $(handoff_base).gds $(handoff_damaged)/$(TOP).gds
 	$(call handoff_must_fail,gds,$(PYTHON_EXE) flow/handoff_gds.py $(handoff_damaged)/$(TOP).gds \
 	  build/handoff_work/base/restreamed.gds $(TOP))
