@@ -413,3 +413,23 @@ lp15-macro-slew-fails: lp15
 	! $(call lp15_check_env,base,) CHECK_SLEW_PS=40 $(PNR_RUN) scripts/macro_clock_slew.tcl \
 	  > $(LP15_DIR)/base/macro_clock_slew_fails.log 2>&1
 	grep "^macro_clock_slew: FAIL, .* over 40 ps at the typical corner" $(LP15_DIR)/base/macro_clock_slew_fails.log
+
+# The gate must fail on damaged copies of the base 1.5 layout, among them one whose register-file clock gate has
+# lost its clock, a fault of the 1.5 clock-tree stage that no 1.3 layout can show.
+LP15_DAMAGED = $(LP15_DIR)/damaged
+.PHONY: lp15-gate-fails
+lp15-gate-fails: lp15
+	mkdir -p $(LP15_DAMAGED)
+	for case in macro_gate_cut:check_setup clock_tight:setup,hold drc_marked:router_drc wire_removed:wiring; do \
+	  damage=$${case%:*}; \
+	  items=$${case#*:}; \
+	  log=$(LP15_DAMAGED)/gate_$$damage.log; \
+	  ! $(call lp15_check_env,base,tests/cases/gate_$$damage.tcl) $(PNR_RUN) scripts/flow_gate.tcl > $$log 2>&1 \
+	    || exit 1; \
+	  grep "^changed by tests/cases/gate_$$damage.tcl" $$log || exit 1; \
+	  for item in $${items//,/ }; do \
+	    grep "^flow_gate: $$item FAIL" $$log || exit 1; \
+	  done; \
+	  tail -1 $$log | grep -x "flow_gate: FAIL" || exit 1; \
+	done
+	echo "lp15-gate-fails: the gate failed on each damaged 1.5 layout"
