@@ -44,6 +44,13 @@ from = ["core_rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each into a two-stage synchronizer of its own domain"
 
+# the shift mode leaves scan_en free, so the reset pins reach the same first stages through the scan muxes
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "asynchronous reset pins, each into a two-stage synchronizer, seen in the shift mode through the scan muxes' functional inputs"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
