@@ -100,7 +100,7 @@ puts [format "scan_en_bound: %s ends %d (scan flops %d, clock gates %d), tied sp
 foreach {side check} {max setup min hold} {
   set untimed [llength $missing($side)]
   set figure [expr {$worst($side) eq "" ? "none" : [format "%.1f ps" $worst($side)]}]
-  puts [format "scan_en_bound: %s %s timed %d of %d, worst slack %s (wires estimated from the placement)" \
+  puts [format "scan_en_bound: %s %s timed %d of %d, worst slack %s (slow corner, wires estimated from the placement)" \
     $name $check [expr {$count - $untimed}] $count $figure]
   foreach pin [lrange $missing($side) 0 4] {
     puts "scan_en_bound: $name $check untimed $pin"
