@@ -31,7 +31,10 @@ The 20 ps pin skew is included in the setup and hold uncertainty of every
 path between the two clocks inside the block. A larger skew at the chip level
 is not covered by the block's sign-off.
 
-In scan shift both clocks run at 100 MHz and scan_en is held at 1.
+In scan shift both clocks run at 100 MHz. scan_en is 1 while the chains
+shift and changes between shift and capture cycles, so the shift constraints
+time it from its port to every scan flop's SE pin and every clock gate's test
+enable, with the scan ports' 3 ns input budget (Port timing).
 
 Resets
 ------
@@ -273,7 +276,9 @@ netlist                     OpenROAD, linked with the platform's cell and macro 
                             with no unresolved cell and the database's cell count
 SPEF                        the timer on the linked netlist: every net with a driver and a
                             load annotated, the nets without a wire counted
-SDC, each mode              the timer on the linked netlist, with no warning
+SDC, each mode              the timer on the linked netlist, with no warning, and the shift
+                            mode's also on the database, where every SE pin and test enable
+                            must end a setup and a hold path from scan_en
 chain table                 the netlist: each entry shifts from the one before it through
                             buffers and pairs of inverters, and every scan flop is listed
 GDS                         the DEF streamed again and compared cell by cell, on every layer

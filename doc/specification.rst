@@ -401,4 +401,6 @@ register block before they spread, core-domain read data is captured there on
 core_clk before the AXI side reads it, and each command is turned into a
 pulse of exactly one core cycle.
 
-The scan shift mode runs both clocks at 100 MHz with scan_en held at 1.
+The scan shift mode runs both clocks at 100 MHz. scan_en is 1 while the
+chains shift, and it meets the scan ports' 3 ns input budget at every scan
+flop and clock gate, since it changes between shift and capture cycles.

@@ -192,8 +192,10 @@ The flow's worst ends were the enables of the eight column clock gates and
 the register port's flops, from ``scan_en``. The flow times ``scan_en`` in
 the functional mode too, so that the scan inputs get hold repair, and gives
 it the scan ports' 425 ps input budget; at 800 ps that path misses by 45 ps.
-Sign-off holds ``scan_en`` at 0 in the functional mode and times its setup
-only in the shift mode, at 10 ns. The repair works from the worst end
+Sign-off holds ``scan_en`` at 0 in the functional mode. In these runs it held
+it at 1 in the shift mode as well, so that no signed-off mode timed it at
+all; release 1.7 times it in the shift mode (``runs/scan_en_1_7.rst``). The
+repair works from the worst end
 ("a near miss ... -8.96% of the period, -2.18% but for ports that stay
 behind"), so it chased these ends and left the decoder paths. Without them
 the class report of the same database read:
@@ -220,11 +222,14 @@ Two causes, two changes, both settings of the grade's own
 (``grade_1250/grade.mk``), with 1.0's values as the flow's defaults:
 
 - ``FLOW_SCAN_EN_SETUP = shift``: the flow adds a setup false path from
-  ``scan_en`` in its functional timing, and keeps its hold timing. This
-  mirrors sign-off's two modes, where the functional mode holds
-  ``scan_en`` at 0 and the shift mode times its setup at 10 ns; sign-off's
-  shift-mode timing is the check of that path (``slack`` in both whole
-  runs). The signed-off SDC does not carry the false path.
+  ``scan_en`` in its functional timing, and keeps its hold timing. The
+  reason given here was that sign-off's shift mode times that setup at
+  10 ns. That was false when these runs were signed off, since the shift
+  constraints held ``scan_en`` at 1 and a constant port starts no path, so
+  nothing bounded those ends in the grade's layouts. Since release 1.7 the
+  shift mode times them against the scan ports' 3 ns budget, and both grade
+  layouts meet it without a change (``runs/scan_en_1_7.rst``). The
+  signed-off SDC does not carry the false path.
 - ``GRADE_SYNTH_AIM = 0.90``: 720 ps, against 1.0's 723 ps (0.85 of 851),
   so the grade's netlist keeps 1.0's area. Synthesis gave 50,460 cells and
   11,627 um2, and estimated 82 ps in hand at 800 ps.

@@ -46,56 +46,56 @@ liskeard_vd-eco_1_3-base,cell_area_um2,8728.68
 liskeard_vd-eco_1_3-base,core_area_um2,22632.8
 liskeard_vd-eco_1_3-base,die_area_um2,23328
 liskeard_vd-eco_1_3-base,excepted_endpoints,8
-liskeard_vd-eco_1_3-base,exceptions,6
+liskeard_vd-eco_1_3-base,exceptions,5
 liskeard_vd-eco_1_3-base,hold_slack_ns,0.012281
 liskeard_vd-eco_1_3-base,max_delays_ns,0.851
 liskeard_vd-eco_1_3-base,period_ns,0.851
 liskeard_vd-eco_1_3-base,power_mw,226.229
 liskeard_vd-eco_1_3-base,setup_slack_ns,0.01779
 liskeard_vd-eco_1_3-base,synth_cells,49729
-liskeard_vd-eco_1_3-base,timed_endpoints,43428
+liskeard_vd-eco_1_3-base,timed_endpoints,53137
 liskeard_vd-eco_1_3-base,wire_length_um,289007
 liskeard_vd-eco_1_3-revised,bench_symbols_per_cycle,2
 liskeard_vd-eco_1_3-revised,cell_area_um2,8480.05
 liskeard_vd-eco_1_3-revised,core_area_um2,20554.3
 liskeard_vd-eco_1_3-revised,die_area_um2,21254.4
 liskeard_vd-eco_1_3-revised,excepted_endpoints,8
-liskeard_vd-eco_1_3-revised,exceptions,6
+liskeard_vd-eco_1_3-revised,exceptions,5
 liskeard_vd-eco_1_3-revised,hold_slack_ns,0.012055
 liskeard_vd-eco_1_3-revised,max_delays_ns,0.851
 liskeard_vd-eco_1_3-revised,period_ns,0.851
 liskeard_vd-eco_1_3-revised,power_mw,224.853
 liskeard_vd-eco_1_3-revised,setup_slack_ns,0.032781
 liskeard_vd-eco_1_3-revised,synth_cells,49729
-liskeard_vd-eco_1_3-revised,timed_endpoints,43428
+liskeard_vd-eco_1_3-revised,timed_endpoints,53137
 liskeard_vd-eco_1_3-revised,wire_length_um,289480
 liskeard_vd-grade_1250-base,bench_symbols_per_cycle,2
 liskeard_vd-grade_1250-base,cell_area_um2,8438.1
 liskeard_vd-grade_1250-base,core_area_um2,22632.8
 liskeard_vd-grade_1250-base,die_area_um2,23328
 liskeard_vd-grade_1250-base,excepted_endpoints,12
-liskeard_vd-grade_1250-base,exceptions,8
+liskeard_vd-grade_1250-base,exceptions,7
 liskeard_vd-grade_1250-base,hold_slack_ns,0.012131
 liskeard_vd-grade_1250-base,max_delays_ns,0.8
 liskeard_vd-grade_1250-base,period_ns,0.8
 liskeard_vd-grade_1250-base,power_mw,237.157
 liskeard_vd-grade_1250-base,setup_slack_ns,0.022045
 liskeard_vd-grade_1250-base,synth_cells,50436
-liskeard_vd-grade_1250-base,timed_endpoints,43428
+liskeard_vd-grade_1250-base,timed_endpoints,53137
 liskeard_vd-grade_1250-base,wire_length_um,295223
 liskeard_vd-grade_1250-revised,bench_symbols_per_cycle,2
 liskeard_vd-grade_1250-revised,cell_area_um2,8496
 liskeard_vd-grade_1250-revised,core_area_um2,20554.3
 liskeard_vd-grade_1250-revised,die_area_um2,21254.4
 liskeard_vd-grade_1250-revised,excepted_endpoints,12
-liskeard_vd-grade_1250-revised,exceptions,8
+liskeard_vd-grade_1250-revised,exceptions,7
 liskeard_vd-grade_1250-revised,hold_slack_ns,0.01251
 liskeard_vd-grade_1250-revised,max_delays_ns,0.8
 liskeard_vd-grade_1250-revised,period_ns,0.8
 liskeard_vd-grade_1250-revised,power_mw,237.765
 liskeard_vd-grade_1250-revised,setup_slack_ns,0.016717
 liskeard_vd-grade_1250-revised,synth_cells,50436
-liskeard_vd-grade_1250-revised,timed_endpoints,43428
+liskeard_vd-grade_1250-revised,timed_endpoints,53137
 liskeard_vd-grade_1250-revised,wire_length_um,297915
 liskeard_vd-lowpower_1_5-base,bench_symbols_per_cycle,2
 liskeard_vd-lowpower_1_5-base,cell_area_um2,8395.76
@@ -103,14 +103,14 @@ liskeard_vd-lowpower_1_5-base,cell_power_mw,30.5885
 liskeard_vd-lowpower_1_5-base,core_area_um2,22632.8
 liskeard_vd-lowpower_1_5-base,die_area_um2,23328
 liskeard_vd-lowpower_1_5-base,excepted_endpoints,8
-liskeard_vd-lowpower_1_5-base,exceptions,6
+liskeard_vd-lowpower_1_5-base,exceptions,5
 liskeard_vd-lowpower_1_5-base,hold_slack_ns,0.013441
 liskeard_vd-lowpower_1_5-base,max_delays_ns,0.851
 liskeard_vd-lowpower_1_5-base,period_ns,0.851
 liskeard_vd-lowpower_1_5-base,power_mw,107.848
 liskeard_vd-lowpower_1_5-base,setup_slack_ns,0.028423
 liskeard_vd-lowpower_1_5-base,synth_cells,49715
-liskeard_vd-lowpower_1_5-base,timed_endpoints,43524
+liskeard_vd-lowpower_1_5-base,timed_endpoints,53281
 liskeard_vd-lowpower_1_5-base,wire_length_um,290758
 liskeard_vd-lowpower_1_5-revised,bench_symbols_per_cycle,2
 liskeard_vd-lowpower_1_5-revised,cell_area_um2,8492.46
@@ -118,14 +118,14 @@ liskeard_vd-lowpower_1_5-revised,cell_power_mw,31.0548
 liskeard_vd-lowpower_1_5-revised,core_area_um2,20554.3
 liskeard_vd-lowpower_1_5-revised,die_area_um2,21254.4
 liskeard_vd-lowpower_1_5-revised,excepted_endpoints,8
-liskeard_vd-lowpower_1_5-revised,exceptions,6
+liskeard_vd-lowpower_1_5-revised,exceptions,5
 liskeard_vd-lowpower_1_5-revised,hold_slack_ns,0.012605
 liskeard_vd-lowpower_1_5-revised,max_delays_ns,0.851
 liskeard_vd-lowpower_1_5-revised,period_ns,0.851
 liskeard_vd-lowpower_1_5-revised,power_mw,108.301
 liskeard_vd-lowpower_1_5-revised,setup_slack_ns,0.030153
 liskeard_vd-lowpower_1_5-revised,synth_cells,49715
-liskeard_vd-lowpower_1_5-revised,timed_endpoints,43524
+liskeard_vd-lowpower_1_5-revised,timed_endpoints,53281
 liskeard_vd-lowpower_1_5-revised,wire_length_um,286704
 liskeard_vd-revised,bench_symbols_per_cycle,2
 liskeard_vd-revised,cell_area_um2,8411.06

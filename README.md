@@ -16,7 +16,9 @@ layouts. Release 1.3 adds a clear of every decoder's
 MARGIN in one core cycle and a revision field in ID, by a change of metal
 alone that rewires spare cells of the routed 1.2 layouts. Release 1.2 added
 that pool of spare cells, and release 1.1 removed the registers' read side
-effects by an ECO on the routed release 1.0 layouts.
+effects by an ECO on the routed release 1.0 layouts. Release 1.6 corrected
+the interface documents, and release 1.7 times scan_en in the shift mode
+and has CI judge every product's layouts.
 
 ![routed base layout](doc/layout.png)
 
@@ -27,7 +29,9 @@ with the register files' clocks gated, are in "Release 1.5" and the
 1.25 GHz grade's in "Release 1.4" below. They come from the whole
 sign-off runs recorded in `runs/signoff.csv` (names
 liskeard_vd-eco_1_3-base and liskeard_vd-eco_1_3-revised), on layouts
-built by make from the tree of commit 56120ed (`runs/eco_1_3.rst`).
+built by make from the tree of commit 56120ed (`runs/eco_1_3.rst`); the
+release 1.7 runs on the same layouts, rebuilt byte for byte, wrote the
+rows again with these figures unchanged.
 Setup is at the slow corner (SS, 5% OCV, 10% on the typical-only register
 files), hold at the fast one.
 
@@ -65,6 +69,42 @@ specified 2.5, 1.5 or 0.8 mW on top. The grid is sized for that figure
 (`runs/supply_grid.rst`), so the drop would be lower at the specified
 macro powers alone. The register files' timing and power views are typical
 only, so paths through them and their power are estimates.
+
+## Release 1.7: scan_en in the shift mode, and CI on every product
+
+Release 1.7 changes constraints, sign-off configuration, own checks and CI,
+and no layout. The shift constraints no longer hold scan_en at 1 by case
+analysis, because a constant port starts no path and no signed-off mode of
+any product then timed scan_en at a scan flop or clock gate. scan_en is now
+timed there from its port to every SE pin and test enable against the scan
+ports' 3 ns budget, in every product, outline and handed shift SDC, and the
+reset crossing is listed for the shift mode too. The functional mode keeps
+scan_en at 0. The grade flow's setup false path from scan_en stays, and its
+written reason, that the shift mode times that setup, is now true. CI now
+builds the grade's and release 1.5's layouts to the end and judges them as
+it judges 1.3's: the routed-layout gate, `signoff run --early`, the proof
+of the last netlist against the product's RTL, and the floorplan, scan and
+scan_en checks. `runs/scan_en_1_7.rst` has the finding, the runs and the
+figures.
+
+| layout | sign-off | scan_en ends | worst scan_en setup (SS) | worst scan_en hold (FF) |
+|---|---|---|---|---|
+| release 1.3, base | SIGNOFF PASS | 9,709 | +6,556.3 ps | +23.7 ps |
+| release 1.3, revised | SIGNOFF PASS | 9,709 | +6,591.3 ps | +29.9 ps |
+| grade 1.25 GHz, base | SIGNOFF PASS | 9,709 | +5,513.9 ps | +29.8 ps |
+| grade 1.25 GHz, revised | SIGNOFF PASS | 9,709 | +5,126.8 ps | +23.0 ps |
+| release 1.5, base | SIGNOFF PASS | 9,757 | +6,567.0 ps | +33.0 ps |
+| release 1.5, revised | SIGNOFF PASS | 9,757 | +6,581.4 ps | +24.0 ps |
+
+The figures are sign-off's shift-mode timing from whole runs with
+`--record` on layouts built by make from the tree of commit 41eae5c,
+which equal their releases' builds by sum (`make layout-sums-check`,
+`make grade-layout-sums-check`, `make lp15-layout-sums-check`). Every other
+recorded figure is unchanged but the count of exceptions (one fewer) and
+of timed endpoints (the scan_en ends added). `make scan-en-bound-fails`
+shows the own check failing on shift constraints with scan_en held and
+with a setup false path from it, and release 1.6's shift constraints fail
+it too, with 0 of 9,709 ends timed.
 
 ## Release 1.6: interface wording
 
@@ -404,6 +444,31 @@ command (1.6d).
 
 ## Status
 
+Closed, release 1.7:
+
+- Release 1.7's runs from a fresh clone of its commit are recorded in
+  `runs/release.rst`.
+- scan_en is timed in the shift mode of every product from its port to
+  every scan flop's SE pin and every clock gate's test enable, against the
+  scan ports' 3 ns budget. All six layouts pass every sign-off check in
+  whole runs with it (the figures in "Release 1.7"), and the own check
+  finds every such end timed for setup and hold in each product's shift
+  constraints and in each handed shift SDC. It fails on release 1.6's
+  shift constraints and on the damaged copies of `make
+  scan-en-bound-fails` and `make handoff-fails`.
+- CI builds the grade's and release 1.5's layouts to the end and runs on
+  each the routed-layout gate, `signoff run --early`, the proof of its last
+  netlist against its product's RTL and the floorplan, scan and scan_en
+  checks. The gate fails on four damaged 1.5 layouts (`make
+  lp15-gate-fails`), one with a register-file clock gate off its clock.
+- No layout changed: the rebuilt netlists and layouts of releases 1.0 to
+  1.3, the grade and release 1.5 equal their releases' builds by sum.
+
+Open and noted, release 1.7:
+
+- The block's sign-off bounds scan_en inside the block only. The chip must
+  deliver it within the 3 ns budget at the port.
+
 Closed, release 1.5:
 
 - Release 1.5, commit 0aaa6ac: on fresh clones, each product's `make
@@ -514,9 +579,10 @@ Closed, the 1.25 GHz grade:
 
 Open and noted, the 1.25 GHz grade:
 
-- The flow times `scan_en` without its setup in the grade (a setup false
-  path in the flow's own constraints, not in the handed or signed-off
-  SDC); sign-off times that setup in the shift mode, at 10 ns.
+- The grade's flow times `scan_en` without its setup (a setup false path
+  in the flow's own constraints, not in the handed or signed-off SDC).
+  Sign-off's shift mode bounds it against the scan ports' 3 ns budget
+  (release 1.7), with the least setup slack of the three products there.
 - The path-class reports use the flow's extraction, about 8 ps more
   pessimistic than sign-off's on these layouts; the classes were not run
   through sign-off's own timer.
@@ -676,6 +742,8 @@ it needs.
 | `make lp15-handoff` | the hand-off views of both 1.5 layouts, each read back |
 | `make lp15-signoff` | release 1.5 from a clean checkout to GDS and its hand-off, `signoff run` for both 1.5 layouts and its own checks |
 | `make lp15-release` | `signoff run --release` for both 1.5 layouts, after `make lp15-signoff` |
+| `make eco13-scan-en`, `make grade-scan-en`, `make lp15-scan-en` | every SE pin and clock-gate test enable of each product's layouts timed from scan_en in its shift constraints; `make scan-en-bound-fails` shows the check failing |
+| `make lp15-gate-fails`, `make lp15-layout-sums-check` | the routed-layout gate failing on damaged 1.5 layouts, and the 1.5 netlist and layouts against the sums of a build of 0aaa6ac |
 | `.ci/run` | what CI runs on every landing |
 
 Every stage saves its database under `build/` and is redone only when the
