@@ -5,6 +5,66 @@ Each release was built from a fresh clone of its commit with an empty build
 folder, a new link to a folder under /var/cache, and every router session
 ran at 8 threads, as ``tools/tools.mk`` pins it.
 
+Release 1.7
+-----------
+
+Release 1.7 times scan_en in the shift mode and has CI judge every
+product's layouts (``runs/scan_en_1_7.rst``). Its release commit is
+8dd7a4a; the commits after it that carry this record change only
+documents. Release 1.6 (34c0ddf) changed only documents, and these runs
+cover its text too.
+
+Three fresh clones of 8dd7a4a ran side by side, each with an empty build
+folder under /var/cache:
+
+- ``make signoff``, the whole of it in one clone, passed in
+  163 minutes: the three products' layouts built once, their
+  hand-offs with the new scan_en read-back, a whole ``signoff run`` of
+  each of the six layouts, the revised 1.3 base-layer check and every
+  product's own checks, ``make layout-sums-check``,
+  ``grade-layout-sums-check`` and ``lp15-layout-sums-check`` among them,
+  all equal.
+- ``make release`` passed in 88 minutes in a second clone, after ``make
+  flow-final eco-synth eco-equivalence spares-gds eco13-synth eco13-gds
+  grade-gds lp15-gds`` had built what it judges. A first attempt in the
+  same clone, after building the layouts without ``eco13-synth``, failed
+  the 1.3 base run on gatesim, size, equiv, faults and record for want of
+  the synthesized netlist, and was stopped.
+- CI's dry run (``.ci/run`` with an empty HOME) passed 43 steps and failed
+  none in 66 minutes. Its new steps took 19 minutes between them: the
+  grade's and release 1.5's pool stages (52 and 57 s), gates (12 and
+  13 s), ``--early`` runs (83 to 111 s each), final-netlist proofs (15 to
+  21 s each) and checks (81 and 86 s), and the 1.5 gate's damaged
+  layouts (53 s).
+
+The machine's memory peaked at 42 GB of 47 with the three running.
+
+Verdicts of ``make release``::
+
+    SIGNOFF PASS liskeard_vd-eco_1_3-base: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS liskeard_vd-eco_1_3-revised: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS liskeard_vd-grade_1250-base: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS liskeard_vd-grade_1250-revised: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS liskeard_vd-lowpower_1_5-base: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS liskeard_vd-lowpower_1_5-revised: 31 passed; not applicable: antenna, rebuilt, levels
+
+Verdicts of ``make signoff``::
+
+    SIGNOFF PASS liskeard_vd-eco_1_3-base: 30 passed; not applicable: lock, antenna, rebuilt, levels
+    SIGNOFF PASS liskeard_vd-eco_1_3-revised: 30 passed; not applicable: lock, antenna, rebuilt, levels
+    SIGNOFF PARTIAL liskeard_vd-eco_1_3_frozen-revised (not signed off): 6 passed; not run: ...
+    SIGNOFF PARTIAL liskeard_vd-rehearsal_1_2-base (not signed off): 1 passed; not run: ...
+    SIGNOFF PASS liskeard_vd-grade_1250-base: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS liskeard_vd-grade_1250-revised: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS liskeard_vd-lowpower_1_5-base: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS liskeard_vd-lowpower_1_5-revised: 31 passed; not applicable: antenna, rebuilt, levels
+
+The ``make signoff`` clone stood in a folder from which sign-off's lock
+check could not reach the specification's locked copies until its two 1.3
+runs had begun, so those two read lock as not applicable; every later run
+of that clone and all six runs of ``make release`` passed lock. The record
+check held every run's figures to ``runs/signoff.csv``.
+
 Release 1.5
 -----------
 

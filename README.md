@@ -106,6 +106,11 @@ shows the own check failing on shift constraints with scan_en held and
 with a setup false path from it, and release 1.6's shift constraints fail
 it too, with 0 of 9,709 ends timed.
 
+Release 1.7 is commit 8dd7a4a. From fresh clones of it, the whole `make
+signoff` passed in one clone in 163 minutes, `make release` in
+88 minutes, and CI's dry run passed 43 steps in 66 minutes
+(`runs/release.rst`).
+
 ## Release 1.6: interface wording
 
 Release 1.6 changes documents only, where a reader had to guess or where a
@@ -121,7 +126,8 @@ disable (T + 1), and replaces the false sentence on gaps before block
 DECODERS: in a sustained stream pcs_valid is high from block 0 on.
 `doc/integration.rst` asks a reset pulse to span a rising edge of its clock.
 Each was read against the RTL. No RTL, test, constraint or layout changed,
-so release 1.5's layouts and sign-off runs stand for release 1.6.
+so release 1.5's layouts and sign-off runs stand for release 1.6. Release
+1.6 is commit 34c0ddf, and release 1.7's runs cover its documents too.
 
 ## Release 1.5: power recovery at 1.175 GHz
 
@@ -446,8 +452,9 @@ command (1.6d).
 
 Closed, release 1.7:
 
-- Release 1.7's runs from a fresh clone of its commit are recorded in
-  `runs/release.rst`.
+- Release 1.7, commit 8dd7a4a: on fresh clones, the whole `make signoff`
+  in one clone and `make release` pass for all six layouts, and CI's dry
+  run passes 43 steps (`runs/release.rst`).
 - scan_en is timed in the shift mode of every product from its port to
   every scan flop's SE pin and every clock gate's test enable, against the
   scan ports' 3 ns budget. All six layouts pass every sign-off check in
@@ -468,6 +475,11 @@ Open and noted, release 1.7:
 
 - The block's sign-off bounds scan_en inside the block only. The chip must
   deliver it within the 3 ns budget at the port.
+- In the release's whole `make signoff`, the two 1.3 runs read sign-off's
+  lock check as not applicable, since the clone could not yet reach the
+  locked copies; `make release`'s runs of the same layouts passed it.
+- The own scan_en check judges coverage only. Its slack figures are
+  slow-corner estimates on placement wires, and sign-off's are the measure.
 
 Closed, release 1.5:
 
@@ -511,10 +523,8 @@ Closed, release 1.5:
 Open and noted, release 1.5:
 
 - The whole `make signoff` and `make release` of release 1.5's commit were
-  not run in one clone: each product's part passed from a fresh clone of
-  its own (172 and 87 minutes between them), and the session had too little
-  time left for the whole after two attempts that the machine's
-  out-of-memory killer stopped with three and four jobs running.
+  not run in one clone (each product's part passed from a fresh clone of
+  its own). Release 1.7's whole `make signoff` ran in one clone.
 - tool: sign-off takes no fault in its goals or its record, so its faults
   check cannot show the power goal catching release 1.3's layout in 1.5's
   place. The fault is caught by equivalence instead, and `make
